@@ -1,0 +1,191 @@
+prec_slice design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below has its
+failing case, its severity, the fix taken into the plan (or the reason for
+none) and the testbench run or sign-off run that covers it. Runs named
+``test=NAME`` are runs of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR1
+     - One lane, a vector every 16 cycles. ``w_b`` of vector n is written at
+       cycle 17 + 2b and read by B at 46 - 2b. Vector n + 1 writes ``w_0`` at
+       33, before B reads it at 46, so ``x_0`` to ``x_3`` use the next
+       vector's ``w``.
+     - high
+     - Two 8-entry ``w`` buffers that alternate by vector.
+     - ``test=workload``: back-to-back vectors at full rate, every output
+       compared with the scoreboard.
+   * - DR2
+     - One lane, the framer sends one beam-symbol a cycle. Vector k is
+       complete at 8k + 7 but starts at 12 + 16k, so its latency is
+       51 + 8k cycles and grows until a buffer fills.
+     - high
+     - sym_in_ready falls when a complete vector already waits for every
+       lane. The worst latency becomes about 67 cycles.
+     - ``test=latency``: input at the port's peak rate, FIGURE
+       latency_cycles against the bound of 84.
+   * - DR3
+     - (a) Set B is ready for frame 11, the channel set for frame 12 comes
+       early, and the engine rewrites B while it waits. (b) Factorization 5
+       ends after the start of frame 5, and every later frame runs one
+       channel set behind with nothing reported.
+     - high
+     - Set states free, writing, ready and active. The engine writes only a
+       free set, and only while no set is ready. Channel sets name their
+       frame. A ready set whose frame has started is discarded and counted,
+       which costs one frame.
+     - ``test=sets``: early, late and back-to-back sets checked frame by
+       frame and by SETS_LATE.
+   * - DR4
+     - axi_rst_n falls while AWVALID and WVALID are high. AWREADY and WREADY
+       stay high until the edge, so the master sees the write accepted
+       while the slave resets. sym_in_ready behaves the same under
+       core_rst_n.
+     - high
+     - Every ready and valid output is a flop that the reset clears one
+       cycle before the logic behind it. axi_rst_n is asserted with the
+       master's reset.
+     - ``test=resets``: each reset alone in mid-traffic at random phases,
+       with checks that no handshake completes in reset, and an access in
+       the first cycle after each reset.
+   * - DR5
+     - core_rst_n pulses after word 99 of a 208-word set. The host resumes
+       at word 100, which ingest takes as a header, so every record is
+       9 words off.
+     - medium
+     - After a core reset, ingest discards words up to the next
+       chan_in_last. Sets that are not whole records or mix frames are
+       rejected and counted in SETS_BAD.
+     - ``test=resets`` (core reset in a set) and ``test=sets`` (malformed
+       sets).
+   * - DR6
+     - An AXI command toggles to 1 and the core's edge register holds 1. A
+       core reset alone clears it to 0, so the core sees an edge after
+       release and runs the command again. An AXI reset alone clears the
+       toggle and invents a command.
+     - medium
+     - While either domain is in reset, the core's edge register loads the
+       toggle's present value.
+     - ``test=resets``: CLEAR_COUNTERS before a reset of each domain alone
+       runs exactly once.
+   * - DR7
+     - An outside divider delays axi_clk by 34 to 110 ps against core_clk.
+       Block timing assumes aligned ports, so a core to AXI hold path with
+       20 ps of slack at FF fails in the chip.
+     - medium
+     - The integration notes require axi_clk within 50 ps of its core_clk
+       edge at the ports. The func constraints time that window as early
+       and late source latency on axi_clk.
+     - Sign-off timing of mode func at the slow and fast corners.
+   * - DR8
+     - An ICGx1 driving one regfile clock pin gives about 237 ps of slew,
+       and a one-sink net gets no tree, so all 32 regfile clock pins break
+       the slew limit.
+     - medium
+     - Macro clock pins are not gated. The macros' own enables idle them,
+       and their clock pins hang on the register tree.
+     - Sign-off checks clocks and electrical, and the project's clock-pin
+       slew measurement on the final layout.
+   * - DR9
+     - ``cells`` in the limits is 100,000, and the size check allows 1.5
+       times that.
+     - low
+     - No change. The value is a ceiling on runaway synthesis. The planned
+       size is held by the LANES setting and the area by the outline fixed
+       at RTL freeze.
+     - The cell count recorded for each synthesis in the run records.
+   * - DR10
+     - With LANES = 2 the rate doubles, but the throughput goal stays at
+       500 beam-symbols per kcycle.
+     - low
+     - The bound is 500 x LANES. The goal is raised if LANES is set to 2.
+     - ``test=workload``, FIGURE beam_symbols_per_kcycle.
+   * - DR11
+     - At two M5 tracks a pin, a 30 um window holds 312 of the 320
+       return-link pins.
+     - low
+     - Pins alternate between M5 and M7 in a window of about 34 um, and the
+       corridor widens to about 35 um.
+     - The floorplan check on the placed design (same x range and bit order
+       on both edges).
+   * - DR12
+     - The channel-in bus was counted as 66 wires, but it has 67.
+     - low
+     - The bus table says 67.
+     - The bus-plan check on the routed design.
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR13
+     - core_rst_n pulses alone while the host streams sets numbered 57, 58
+       and on. The frame count returns to 0, both sets fill with sets 58
+       and 59, neither is late, and precoding stops for 57 frames.
+     - high
+     - The engine takes a set only while no set is ready, so at most one
+       set is ready. It discards and counts in SETS_STALE any set that does
+       not name the next frame or the one after. After a core reset the
+       host numbers its sets from the STATUS frame count.
+     - ``test=sets`` (stale set) and ``test=resets`` (core reset during a
+       stream of sets).
+   * - DR14
+     - Beam 0's sof symbol is dropped at a full buffer. Its vector is never
+       complete, the frame count stays behind, and every later frame uses
+       the previous frame's coefficients.
+     - high
+     - An incomplete vector is discarded and counted, and a sof on any of
+       its surviving symbols still starts a frame. The usable skew is 56
+       symbols, which leaves room in the 64-entry buffers.
+     - ``test=skew``: lost sof symbol, frame count and coefficients checked
+       afterwards.
+   * - DR15
+     - core_rst_n falls 100 ps before an edge. The reset's gate pulls
+       sym_in_ready low, but the framer sees the change after its edge and
+       completes a handshake that the slice drops. Near 450 ps the change
+       lands in the framer's setup window. The path is not timed.
+     - high
+     - rst_sync synchronizes assertion as well as release. Ready and valid
+       outputs are flops cleared one cycle before the logic behind them, so
+       every path from a reset to a port is timed.
+     - ``test=resets`` and sign-off timing (no untimed path to an output).
+   * - DR16
+     - One lane, beams 0 to 6 ahead. Beam 7's symbols for three vectors
+       come on three consecutive edges. A ready flop computed from the
+       buffer counts falls too late, all three are taken, and the last
+       vector waits about 40 cycles, for a latency near 91.
+     - medium
+     - sym_in_ready is computed from next-state counts that include the
+       symbol in the input register.
+     - ``test=latency``: the burst case, FIGURE latency_cycles.
+   * - DR17
+     - A host that starts on a set boundary after a core reset loses its
+       first set, because ingest discards up to the next chan_in_last.
+     - medium
+     - After each core reset the host sends one flush word with
+       chan_in_last set. Ingest then discards only the end of an old set
+       and that word.
+     - ``test=resets``: flush word after a core reset, first set used.

@@ -1,0 +1,295 @@
+prec_slice interface specification
+==================================
+
+This specification gives everything that can be seen at the ports and
+registers of prec_slice, fully enough to verify the block from. Every input is
+registered at the port and every output comes from a flop, ready signals
+included, so no combinational path runs from port to port.
+
+Ports
+-----
+
+========================  =====  =====  ==========  ===================================================
+port                      dir    bits   clock       description
+========================  =====  =====  ==========  ===================================================
+core_clk                  in     1                  core clock, 1.0 GHz
+axi_clk                   in     1                  AXI clock, core_clk divided by 2
+core_rst_n                in     1      async       core reset, active low
+axi_rst_n                 in     1      async       AXI interface reset, active low
+sym_in_valid              in     1      core_clk    symbol valid
+sym_in_ready              out    1      core_clk    symbol ready
+sym_in_data               in     40     core_clk    symbol, see `Symbols in`_
+prec_out_valid            out    1      core_clk    precoded symbol valid
+prec_out_ready            in     1      core_clk    precoded symbol ready
+prec_out_data             out    36     core_clk    precoded symbol, see `Precoded out`_
+chan_in_valid             in     1      core_clk    channel word valid
+chan_in_ready             out    1      core_clk    channel word ready
+chan_in_data              in     64     core_clk    channel word
+chan_in_last              in     1      core_clk    last word of a channel set
+s_axi_awvalid             in     1      axi_clk     AXI4-Lite write address
+s_axi_awready             out    1      axi_clk
+s_axi_awaddr              in     12     axi_clk
+s_axi_wvalid              in     1      axi_clk     AXI4-Lite write data
+s_axi_wready              out    1      axi_clk
+s_axi_wdata               in     32     axi_clk
+s_axi_wstrb               in     4      axi_clk
+s_axi_bvalid              out    1      axi_clk     AXI4-Lite write response
+s_axi_bready              in     1      axi_clk
+s_axi_bresp               out    2      axi_clk
+s_axi_arvalid             in     1      axi_clk     AXI4-Lite read address
+s_axi_arready             out    1      axi_clk
+s_axi_araddr              in     12     axi_clk
+s_axi_rvalid              out    1      axi_clk     AXI4-Lite read data
+s_axi_rready              in     1      axi_clk
+s_axi_rdata               out    32     axi_clk
+s_axi_rresp               out    2      axi_clk
+rtn_in                    in     320    core_clk    return-link bus in, north edge
+rtn_out                   out    320    core_clk    return-link bus out, south edge
+scan_en                   in     1                  scan shift enable
+scan_in                   in     8                  scan chain inputs
+scan_out                  out    8                  scan chain outputs
+========================  =====  =====  ==========  ===================================================
+
+Every valid/ready interface follows the AXI handshake rule: a transfer
+happens at a rising clock edge where both valid and ready are high, valid
+never waits for ready, and data is held while valid is high and ready is low.
+
+The scan ports exist in the RTL with scan_out tied low. Scan insertion
+connects them. In functional mode scan_en must be 0.
+
+Symbols in
+----------
+
+``sym_in_data`` = {seq[6:0], eof, sof, group[3:0], beam[2:0], q[11:0], i[11:0]}.
+
+=========  ======  ==========================================================
+field      bits    meaning
+=========  ======  ==========================================================
+i, q       23:0    symbol, two's complement, 12 bits each
+beam       26:24   beam 0..7 in band order
+group      30:27   user group of the vector
+sof        31      first vector of a frame
+eof        32      last vector of a frame
+seq        39:33   sequence number, modulo 128
+=========  ======  ==========================================================
+
+A vector is the 8 beam-symbols that carry the same sequence number. Each
+beam's symbols must arrive in sequence order, one sequence number after the
+other; the order across beams is free. The vector's group, sof and eof are
+taken as follows: group from beam 0's symbol, sof and eof set when any of
+its symbols has them set.
+
+Beams may lead one another by up to 56 symbols. Each beam has a 64-entry
+buffer. A beam-symbol that arrives for a full buffer is accepted at the port,
+dropped and counted in SYM_DROPPED.
+
+When all eight buffers hold a symbol, the oldest sequence number among their
+heads (by the difference modulo 128, read as -64..63) names the next vector.
+If all eight heads carry it, the vector is complete and is precoded. If not,
+a beam has lost that symbol: the heads that carry it are discarded as an
+incomplete vector and counted in VEC_INCOMPLETE. An incomplete vector any of
+whose surviving symbols has sof still starts a frame (see `Frames and coefficient sets`_), so one lost symbol
+costs one vector and never shifts the frame count.
+
+sym_in_ready is registered. After each edge it is low exactly when every beam
+holds at least LANES symbols that no lane has taken yet, counting the symbol
+in the input register. A complete vector then waits for every lane, so no
+accepted vector waits more than one vector period for a lane.
+
+Precoded out
+------------
+
+``prec_out_data`` = {sat, eof, sof, beam[2:0], q[14:0], i[14:0]}.
+
+=========  ======  ==========================================================
+field      bits    meaning
+=========  ======  ==========================================================
+i, q       29:0    precoded symbol y_b, two's complement, 15 bits each
+beam       32:30   beam
+sof, eof   34:33   copied from the vector
+sat        35      y_b was clamped in either part
+=========  ======  ==========================================================
+
+Each vector's 8 outputs leave in the order beam 7 down to beam 0. Each beam's
+outputs leave in sequence order. With two lanes the outputs of neighbouring
+vectors may interleave across beams. The values are those of the apply
+formulas in the design plan, section Fixed-point arithmetic, with the
+coefficients of the set that the vector uses. A vector whose group has no
+coefficients in that set, or that comes while no set is active, is output as
+zeros with sat clear and counted in VEC_NOGROUP.
+
+prec_out_ready may be held low for any time. The slice then stops taking
+vectors, its buffers fill, and sym_in_ready falls. No output is lost.
+
+Channel stream
+--------------
+
+A channel set is a sequence of 64-bit words, closed by chan_in_last on its
+final word. It holds up to 16 records of 13 words.
+
+========  ==================================================================
+word      contents
+========  ==================================================================
+0         header: [7:0] frame number, [11:8] group, [63:12] ignored
+1..12     24 coefficients, two a word: [31:0] coefficient 2k-2, [63:32] 2k-1
+========  ==================================================================
+
+Coefficient ``3b + j`` is ``H_b,b-1`` (j = 0), ``H_b,b`` (j = 1) or
+``H_b,b+1`` (j = 2) of band position ``b``. Each is {Q[15:0], I[15:0]} in
+Q2.14. ``H_0,-1`` and ``H_7,8`` are ignored.
+
+A set whose length is zero, is not a whole number of 13-word records, is
+longer than 208 words, or whose records name different frames, is rejected
+and counted in SETS_BAD. Where two records of one set name the same group,
+the later one is used.
+
+The slice has two 256-word ingest buffers. The host fills one while the
+engine reads the other. A filled buffer is held until the engine takes it,
+and chan_in_ready is low while both buffers are full.
+
+After every core reset, chan_ingest discards words up to and including the
+next word with chan_in_last, because the host may resume in the middle of a
+set. A host that starts on a set boundary first sends one flush word with
+chan_in_last set and any data, so that no set is lost.
+
+Frames and coefficient sets
+---------------------------
+
+The slice counts start-of-frame vectors since core reset in an 8-bit frame
+count N, readable in STATUS. The vector with the k-th sof since reset
+(k = 0, 1, ...) starts frame k, and N becomes k + 1. Frame numbers compare
+modulo 256.
+
+The slice holds two coefficient sets, A and B. Each is free, writing, ready
+or active.
+
+- The engine takes a filled ingest buffer only while one set is free and no
+  set is writing or ready. It then checks the set's frame number f. Unless f
+  is N or N + 1 it discards the set and counts it in SETS_STALE. Otherwise it
+  writes the free set with the coefficients of every record whose group is
+  enabled, and the set becomes ready. A set of R records is ready at most
+  100 + 400 R cycles after the engine takes it.
+- A set that becomes ready for a frame that has already started (f not N or
+  N + 1 at that moment) is late: it is discarded, counted in SETS_LATE, and
+  becomes free.
+- At the vector that starts frame k, a ready set with f = k becomes active.
+  The set that was active becomes free once no vector that uses it is in a
+  lane. A ready set with f = k + 1 stays ready. Any other ready set is late.
+- If no set for frame k is ready when frame k starts, the active set stays
+  active and frame k uses it.
+- SETS_DONE counts the sets that became ready.
+
+So a late channel set costs one frame and never shifts later frames. After a
+core reset the frame count restarts from 0, so the host renumbers its sets
+from the STATUS frame count.
+
+Each vector uses the set that was active when a lane took it. The group
+enable and the regularization are sampled by the engine at the start of each
+record, so a register write changes coefficients from the next record that
+the engine factorizes.
+
+Return link
+-----------
+
+rtn_in is sampled at each core_clk edge, passes two flop stations, and
+appears on rtn_out after the second edge that follows: exactly two cycles
+from edge to edge, bit i to bit i. The stations have no reset and pass the
+bus through every reset of the slice. In shift mode they are part of the scan
+chains.
+
+AXI4-Lite registers
+-------------------
+
+The slave has a 12-bit byte address and 32-bit data, with no protection
+signals. It takes one write when both AWVALID and WVALID are high, raising
+AWREADY and WREADY together for one cycle, and answers on B. It takes one
+read at a time, and answers on R. A new request is not accepted while its
+response waits for BREADY or RREADY. Addresses are word aligned, and bits
+[1:0] are ignored.
+
+A write takes effect at the edge that accepts it, on the bytes whose WSTRB bit
+is set. A read returns the register's value at the edge that accepts it. A
+read accepted at the same edge as a write to the same register returns the
+value before the write. Writes to read-only registers are ignored with OKAY.
+An address not in the table gets SLVERR, and reads of it return 0.
+
+========  ===============  =====  ===========  ==============================================
+address   name             type   reset        fields
+========  ===============  =====  ===========  ==============================================
+0x000     ID               RO     0x50524543   constant
+0x004     CONFIG           RO     LANES        [3:0] LANES, [11:8] beams (8)
+0x008     CMD              WO     0            [0] CLEAR_COUNTERS, reads 0
+0x00C     ALPHA            RW     0x00000000   [15:0] common regularization, Q0.16
+0x010     STATUS           RO     0            see below
+0x014     SETS_DONE        RO     0            [15:0] sets made ready
+0x018     SETS_BAD         RO     0            [15:0] malformed sets rejected
+0x01C     SETS_STALE       RO     0            [15:0] sets outside the frame window
+0x020     SETS_LATE        RO     0            [15:0] ready sets whose frame had started
+0x024     VEC_NOGROUP      RO     0            [15:0] vectors output as zeros
+0x028     VEC_INCOMPLETE   RO     0            [15:0] incomplete vectors discarded
+0x02C     SYM_DROPPED      RO     0            [15:0] beam-symbols dropped at a full buffer
+0x030     SAT_COUNT        RO     0            [15:0] outputs with sat set
+0x034     PIVOT_CLAMPS     RO     0            [15:0] pivots raised to the floor
+0x040+4g  GROUP[g]         RW     0x00010000   [15:0] ALPHA_G, [16] ENABLE, g = 0..15
+========  ===============  =====  ===========  ==============================================
+
+STATUS: [7:0] frame count N, [9:8] state of set A, [11:10] state of set B
+(0 free, 1 writing, 2 ready, 3 active), [12] engine busy, [13] ingest
+buffer 0 full, [14] ingest buffer 1 full, [15] ingest discarding after a core
+reset.
+
+The regularization of group g is ALPHA + ALPHA_G, a 17-bit value in units of
+2**-16. A group whose ENABLE is 0 gets no coefficients.
+
+The counters are 16 bits and stop at 0xFFFF. Core reset and CLEAR_COUNTERS
+clear them. A count that falls in the cycle where the clear takes effect is
+lost. CLEAR_COUNTERS acts once for each write with bit 0 set and WSTRB[0] set,
+within 4 core cycles of the write's acceptance.
+
+Resets
+------
+
+=========  ================  ==================================================
+reset      minimum length    what it does
+=========  ================  ==================================================
+core_rst_n 4 core_clk        clears the stream buffers, lanes, output FIFO,
+           cycles            both coefficient sets (free), the frame count, the
+                             counters and the ingest buffers, and starts the
+                             ingest discard. AXI registers keep their values.
+axi_rst_n  4 axi_clk         restores every AXI register to its reset value
+           cycles (8 ns)     and abandons any AXI transfer in flight. The core
+                             keeps running. New values reach the coefficients
+                             from the next record the engine factorizes.
+=========  ================  ==================================================
+
+Both resets are asynchronous at the ports and may be asserted alone or
+together, at any phase. axi_rst_n is the AXI interface reset and must be
+asserted together with the AXI master's reset. Each reset is synchronized on
+assertion and on release, so a domain reacts a few of its own clock edges
+after its reset input changes.
+
+- The domain's ready and valid outputs (sym_in_ready, chan_in_ready and
+  prec_out_valid for the core; AWREADY, WREADY, BVALID, ARREADY and RVALID for
+  AXI) are low from the 4th edge of its clock after the reset input falls,
+  at the latest, until at least the 5th edge after the reset input rises.
+- The logic behind them is reset one edge later than the outputs fall, so no
+  transfer completes on a port while the logic behind it is in reset.
+- A transfer that completes in the edges between the reset input's fall and
+  the outputs' fall is lost.
+- A command written before a reset of either domain runs exactly once.
+- rtn_in to rtn_out is not affected.
+
+Throughput and latency
+----------------------
+
+========================================  ==============================================
+figure                                    bound
+========================================  ==============================================
+sustained rate, input offered every       at least 500 x LANES beam-symbols per 1,000
+cycle, prec_out_ready high                cycles, over the output window
+latency, from the edge that accepts a     at most 84 cycles
+vector's last beam-symbol to the edge
+that transfers its last output, with
+prec_out_ready high
+return link, rtn_in to rtn_out            exactly 2 cycles
+========================================  ==============================================

@@ -1,0 +1,422 @@
+prec_slice design plan
+======================
+
+prec_slice precodes one cluster of 8 adjacent beams of the multibeam gateway
+modulator. Four slices make up the 32 beams of a chip. For every symbol vector
+``s`` (one 12-bit I/Q symbol per beam) the slice computes the regularized
+zero-forcing output
+
+.. math::
+
+   x = (H^H H + \alpha I)^{-1} H^H s
+
+where ``H`` is the 8 x 8 channel matrix of the vector's user group. ``H`` is
+tridiagonal in band order (each beam and its two neighbours), so the Gram
+matrix ``G = H^H H + alpha I`` is pentadiagonal and factors as
+``G = L D L^H`` with ``L`` unit lower triangular with two subdiagonals.
+Out-of-cluster neighbours are not cooperated with: ``H[0][-1]`` and ``H[7][8]``
+do not exist and their terms are zero.
+
+The block is flat, one level named prec_slice, in ASAP7 at 1.0 GHz
+(SS, 0.63 V, 100 C), about 50,000 cells plus 18 SRAM macros.
+The ports, registers and every behaviour seen from outside are specified in
+the prec_slice interface specification. This document gives the
+algorithm, the fixed-point formats, the architecture, clocking, resets,
+floorplan and power grid.
+
+Algorithm
+---------
+
+The slice applies ``x`` in four steps, all complex multiply-accumulates.
+
+======  ==========================  ===============================================  ==============
+step    name                        operation                                        order
+======  ==========================  ===============================================  ==============
+C       conjugate channel band      t_b = sum over r = b-1..b+1 of conj(H_rb) s_r    0..7
+F       forward substitution        z_b = t_b - L_b,b-1 z_b-1 - L_b,b-2 z_b-2        0..7, recursive
+S       D inverse scaling           w_b = z_b / D_b                                  0..7
+B       back substitution           x_b = w_b - conj(L_b+1,b) x_b+1                  7..0, recursive
+                                    - conj(L_b+2,b) x_b+2
+======  ==========================  ===============================================  ==============
+
+The factorization engine computes ``G``, ``L``, ``D`` and the reciprocal of
+``D`` once for every user group of a channel set.
+
+Fixed-point arithmetic
+----------------------
+
+Every value is an integer. The reference model (model/prec_model.py) and the
+RTL compute the same integers, bit for bit. The following operators are used.
+
+==================  ==========================================================
+operator            meaning
+==================  ==========================================================
+``rnd(x, n)``       ``floor((x + 2**(n-1)) / 2**n)``, round half up, n >= 1
+``satW(x)``         clamp x to ``[-2**(W-1), 2**(W-1) - 1]``
+``cmul(a, b)``      exact complex product ``(ar br - ai bi, ar bi + ai br)``
+``cmulc(a, b)``     exact ``conj(a) b``: ``(ar br + ai bi, ar bi - ai br)``
+``Re(a)``           real part
+==================  ==========================================================
+
+``rnd`` and ``sat`` act on each part of a complex value. Products and sums are
+exact until the one ``rnd`` that ends each formula.
+
+Formats
+~~~~~~~
+
+==============================  ========  =========================  ===============================
+quantity                        bits      scale                      range
+==============================  ========  =========================  ===============================
+symbol ``s`` (I, Q)             12        1 LSB = 1 symbol unit      -2048 .. 2047
+channel ``H`` (I, Q)            16        2**-14 (Q2.14)             -2 .. 2
+regularization ``alpha``        17        2**-16, unsigned           0 .. 2
+Gram ``G``, pivot ``D``         32        2**-24                     signed, ``D >= 2**12``
+numerator ``v``                 32        2**-24                     signed
+``L`` (I, Q)                    16        2**-13 (Q3.13)             saturated
+``1/D``                         16 + 5    mantissa ``m``, shift      ``m`` in 32768..65535
+``t, z, w, x`` (I, Q)           20        2**-4 symbol units         saturated except ``t``
+output ``y`` (I, Q)             15        1 symbol unit              saturated
+==============================  ========  =========================  ===============================
+
+The output keeps the input's unit and has 3 bits of headroom, so a precoder
+gain of up to 8 passes unclipped. The internal 20-bit words carry 4 bits below
+the symbol unit and saturate at 16 times the input's full scale.
+
+Gram matrix
+~~~~~~~~~~~
+
+A record gives, for each band position ``b``, the row entries
+``a_b = H_b,b-1``, ``d_b = H_b,b`` and ``c_b = H_b,b+1``. ``a_0`` and ``c_7``
+are ignored and taken as zero, as is any term whose index lies outside 0..7.
+With ``alpha`` the sum of the common and the group's regularization:
+
+.. code-block:: text
+
+   gd_b = rnd(|c_b-1|^2 + |d_b|^2 + |a_b+1|^2 + alpha * 2**12, 4)     G_b,b    (real)
+   g1_b = rnd(cmulc(c_b-1, d_b-1) + cmulc(d_b, a_b), 4)                G_b,b-1  b = 1..7
+   g2_b = rnd(cmulc(c_b-1, a_b-1), 4)                                  G_b,b-2  b = 2..7
+
+Banded LDL with reciprocal
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For ``j = 0..7`` in order, with ``L1_j = L_j,j-1``, ``L2_j = L_j,j-2`` and
+their numerators ``v1_j`` and ``v2_j`` (all zero where an index is below 0):
+
+.. code-block:: text
+
+   D_j    = gd_j - rnd(Re(cmulc(L1_j, v1_j)) + Re(cmulc(L2_j, v2_j)), 13)
+   D_j    = max(D_j, 2**12)                                  pivot floor, counted
+   p_j    = floor(log2(D_j))
+   m_j    = min(floor(2**(p_j + 16) / D_j), 65535)
+   sh_j   = p_j - 8
+   v1_j+1 = g1_j+1 - rnd(cmulc(L1_j, v2_j+1), 13)            (g1_1 when j = 0)
+   v2_j+2 = g2_j+2
+   L1_j+1 = sat16(rnd(v1_j+1 * m_j, sh_j + 11))              j + 1 <= 7
+   L2_j+2 = sat16(rnd(v2_j+2 * m_j, sh_j + 11))              j + 2 <= 7
+
+Before the floor, ``D_j`` can fall far below zero when an earlier pivot was
+floored and ``L`` saturated. Its bound is ``-(11 * 2**30 + 9) <= D_j < 2**29``,
+so it is computed in 36 bits and only the floored value fits 32 bits. A pivot
+is counted as clamped when it was below ``2**12``.
+
+``m_j * 2**(8 - p_j)`` approximates ``2**24 / D_j``, the reciprocal of the
+pivot in real units, with 16 significant bits. The pivot floor keeps the
+reciprocal finite for a singular channel with no regularization. The
+recursion uses the stored, rounded ``L`` values, so the applied factors are
+exactly those that the engine wrote.
+
+Apply
+~~~~~
+
+For a vector ``s_0..s_7`` (``s_-1 = s_8 = 0``):
+
+.. code-block:: text
+
+   t_b = rnd(cmulc(c_b-1, s_b-1) + cmulc(d_b, s_b) + cmulc(a_b+1, s_b+1), 10)
+   z_b = sat20(rnd(t_b * 2**13 - cmul(L1_b, z_b-1) - cmul(L2_b, z_b-2), 13))      b = 0..7
+   w_b = sat20(rnd(z_b * m_b, sh_b))                                                b = 0..7
+   x_b = sat20(rnd(w_b * 2**13 - cmulc(L1_b+1, x_b+1) - cmulc(L2_b+2, x_b+2), 13)) b = 7..0
+   y_b = sat15(rnd(x_b, 4))
+
+``z_-1 = z_-2 = x_8 = x_9 = 0``. ``t_b`` cannot overflow 20 bits (its bound is
+3 * 2**17). The output's ``sat`` flag is set when either part of ``y_b`` was
+clamped. A vector whose group has no coefficients is output as zeros with
+``sat`` clear.
+
+Accuracy against floating point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model compares the fixed-point output with a double-precision solution of
+the same equation on random conditioned channels. The figures are in
+`Model accuracy`_ below.
+
+Architecture
+------------
+
+=============  ==============  ===================================================  =========================
+instance       module          function                                             memories
+=============  ==============  ===================================================  =========================
+u_ingest       chan_ingest     64-bit channel stream into two ping-pong buffers     2 x fakeram_256x64
+u_fact         fact_engine     Gram matrix, banded LDL, reciprocal, bank writes     none
+u_bank         coef_bank       8 coefficient banks, 4 roles x 2 sets, set states    8 x fakeregfile_128x64
+u_sbuf         stream_buf      8 beam FIFOs, alignment by sequence number           8 x fakeregfile_64x64
+u_xbar         band_xbar       one beam-symbol a step to each lane in band order    none
+u_lane[N]      applier_lane    4 complex MACs, steps C, F, S, B, output rounding    none
+u_out          out_merge       output FIFO with credits, 36-bit output port         none
+u_regs         axi_regs        AXI4-Lite slave, group table, regularization         none
+u_rtn          rtn_pipe        320-bit pass-through with two flop stations          none
+=============  ==============  ===================================================  =========================
+
+Every SRAM, clock gate and reset synchronizer sits behind a wrapper
+(ram_256x64, rf_128x64, rf_64x64, clk_gate, rst_sync). The parameter LANES
+(1 or 2) sets the number of applier lanes. One lane gives one beam-symbol
+every two cycles (8 beams at 62.5 Mbaud). Two lanes take alternate vectors,
+one cycle out of phase, and double the rate.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+A lane advances one band position (a step) every two cycles. Each of its four
+complex MACs takes one complex product a cycle, so a step has 8 product slots
+and uses all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MAC
+     - slot 0
+     - slot 1
+     - bank word read each step
+   * - MAC0 (C)
+     - conj(H_b-1,b) s_b-1
+     - conj(H_b,b) s_b
+     - C1: H_b-1,b and H_b,b
+   * - MAC1 (C, S)
+     - conj(H_b+1,b) s_b+1
+     - m z of an earlier position
+     - C2: H_b+1,b, m_b, sh_b
+   * - MAC2 (F)
+     - L_b,b-1 z_b-1, inside the loop
+     - L_b+1,b-1 z_b-1, next step's term
+     - LF: L_b,b-1 and L_b+1,b-1
+   * - MAC3 (B)
+     - conj(L_b+1,b) x_b+1, inside the loop
+     - conj(L_b+1,b-1) x_b+1, next step's term
+     - LB: L_b+1,b and L_b+1,b-1
+
+Each bank word holds the two coefficients that its MAC needs in one step, so
+each bank is read once a step. ``m_b`` and ``sh_b`` are read with C2 and
+delayed to the S slot.
+
+The F and B recursions each close in two cycles: the new ``z`` (or ``x``)
+passes a complex multiply, the accumulation, rounding and saturation, and is
+registered in time for the next step. Partial products are kept in
+carry-save form, the pending accumulator (the term computed one step earlier,
+still exact) joins the same tree, and one register separates the tree from the
+final adder. No other stage is in the loop. Interleaving vectors to relax the
+loop would break the latency bound. C, S and the output are feed-forward and
+are pipelined as the latency budget allows.
+
+S writes ``w`` into two 8-entry buffers that alternate by vector, because
+``w_0`` waits about 29 cycles for B, longer than the 16-cycle vector period.
+B starts on a vector once its ``w_7`` is written and overlaps C and F of the
+next vector.
+
+Coefficient banks and sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==========================  =======================================
+bank role  word at address g*8 + b     bits
+=========  ==========================  =======================================
+C1         H_b-1,b ; H_b,b             [31:0] H_b-1,b, [63:32] H_b,b
+C2         H_b+1,b ; 1/D_b             [31:0] H_b+1,b, [47:32] m_b, [52:48] sh_b
+LF         L_b,b-1 ; L_b+1,b-1         [31:0] L_b,b-1, [63:32] L_b+1,b-1
+LB         L_b+1,b ; L_b+1,b-1         [31:0] L_b+1,b, [63:32] L_b+1,b-1
+=========  ==========================  =======================================
+
+Each complex value is {Q[15:0], I[15:0]}. Entries whose index lies outside
+0..7 are written as zero. The eight banks form two coefficient sets, A and B,
+of the four roles. Each set is free, writing, ready or active. The rules that
+the host sees are in the interface specification. Inside the slice:
+
+- The engine starts on a filled ingest buffer only when one set is free and
+  no set is writing or ready, so at most one set is ready.
+- A set carries the frame number that its channel set names and a 16-bit map
+  of the groups it holds.
+- Each vector carries its set through the lane. The set that was active
+  before a swap becomes free once the last vector that reads it has made its
+  last bank read.
+- With two lanes, each bank's read port serves the lanes on alternate cycles.
+
+Factorization engine
+~~~~~~~~~~~~~~~~~~~~
+
+The engine is the one control-heavy unit. For each record of a set it reads the
+13 words from the ingest buffer, samples the group's enable and the
+regularization from the register block, forms ``gd``, ``g1`` and ``g2`` for all
+eight positions, then runs the LDL recursion position by position. A
+restoring divider gives the 16-bit mantissa of the reciprocal. A shared
+complex multiplier serves the Gram terms, the numerators and the ``L`` values.
+It writes the four roles of one position into the four banks of the set in
+the same cycle, and needs at most 400 cycles a record.
+
+Stream buffers and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beam has a 64-entry buffer (fakeregfile_64x64) holding
+{seq, eof, sof, group, q, i}. The head of each buffer is prefetched into a
+register, so the eight heads' sequence numbers can be compared every cycle.
+When all eight buffers hold a head, the oldest sequence number among the
+heads, by the modulo-128 difference, names the next vector. If every head
+carries it, the vector is complete and goes to a lane. Otherwise the heads
+that carry it are discarded as an incomplete vector. The band crossbar then
+sends the lane one beam-symbol a step, and the lane keeps its own window of
+three symbols.
+
+Output
+~~~~~~
+
+A lane produces ``y_7`` down to ``y_0``, one every two cycles. out_merge holds
+them in a 36-bit FIFO of 32 entries a lane. A vector starts in a lane only
+when 8 FIFO entries are free and not promised to a vector in flight, so the
+lanes never stall and backpressure reaches the input through the stream
+buffers.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+========================================  =======
+part                                      cycles
+========================================  =======
+input register and buffer write           2
+alignment and vector read                 3
+C and F to ``z_7``                        23
+S                                         3
+B to ``x_0``                              18
+output                                    2
+total, vector not waiting                 51
+one vector period of waiting              16
+========================================  =======
+
+The bound is 84 cycles. The input rule of the interface specification lets at
+most one vector wait for a lane, so the worst case stays near 67 cycles. The
+testbench measures the worst vector.
+
+Clocks, resets and modes
+------------------------
+
+=========  ============================================================  =======  ===============
+clock      source                                                        period   domain
+=========  ============================================================  =======  ===============
+core_clk   port                                                          1.0 ns   all but axi_regs
+axi_clk    port, divided by two from core_clk outside the block,         2.0 ns   axi_regs
+           rising with every other core_clk edge
+=========  ============================================================  =======  ===============
+
+axi_clk is a generated clock of core_clk in the constraints. The two clocks
+are timed against each other, so there is no asynchronous crossing. axi_clk
+must reach its port within 50 ps of the core_clk edge that it follows. The
+constraints model that window as early and late source latency on axi_clk,
+and the axi_clk tree is balanced to the core_clk tree's insertion delay.
+
+A command written over AXI reaches the core as a toggle, which the core
+detects by its edge, because an AXI-side pulse lasts two core cycles. While
+either domain is in reset, the core's edge detector loads the toggle's present
+value, so a reset of one side neither replays nor invents a command.
+
+Resets
+~~~~~~
+
+core_rst_n and axi_rst_n are active low and asynchronous at the ports. Each
+enters a rst_sync in its own domain that synchronizes both assertion and
+release. The synchronizer's third stage drives the port handshake registers,
+which go low first. One cycle later the fourth stage resets the logic behind
+them synchronously. Every ready and valid output therefore comes from a flop,
+every path from a reset to a port is timed, and no handshake completes while
+the logic behind the port is in reset. The minimum reset lengths, and what a
+reset of one domain does, are in the interface specification.
+
+The rtn_pipe stations have no reset and pass the return-link bus through any
+reset of the slice.
+
+Modes
+~~~~~
+
+The modes are func and shift. In shift both clock ports run at 10 ns from the
+tester, scan_en is 1 and the resets are held inactive. Scan is full: every
+flop except the rst_sync stages is a scan flop (SDFHx1, inverting), in 8
+chains stitched by placement. Chains 0 to 6 hold core_clk flops and chain 7
+the axi_clk flops, so no chain mixes clocks. Synthesis inserts an ICG cell for
+every enabled register group, with SE tied to scan_en. Macro clock pins are
+not gated: the macros' own enables idle them, and their clock pins hang on
+the register tree. The rtn stations load every cycle and are not gated.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 46% utilization, counted as standard cells
+plus macros over the core area of the first placed synthesis. It is fixed at
+RTL freeze and never grows. Macro area is 5,524 um2.
+
+.. code-block:: text
+
+        north: clocks, resets | rtn_in window | s_axi_* | chan_in_*
+  +-------------------+--------+---------------------------------------------+
+  | SB col W | SB col |  rtn   | ingest RAM pair  | fact_engine              |
+  | (MY)     | E (R0) |corridor|  chan_ingest     | axi_regs                 |
+  |   crossbar and    | stn 1  +------+------+------+------+------+-----------+
+  |   buffer control  |        | MAC0 | C1 A | MAC1 | C2 A | MAC2 | LF A | LB A |
+  > sym_in            | stn 2  |      | C1 B |      | C2 B |      | LF B | LB B > prec_out
+  +-------------------+--------+---------------------------------------------+
+        south: scan_* | rtn_out window
+
+- West, about 50 um: the 8 stream buffers in two columns of four, pin edges
+  facing a shared logic channel (west column MY, east column R0). The west
+  column splits into two pairs so that the sym_in pins enter at mid-height.
+- Corridor, about 35 um wide near x = 55 to 90 um: the rtn bus on M5 and M7.
+  Pins alternate between the two layers so that 320 pins fit a window of
+  about 34 um. Station 1 sits near three quarters of the height and station 2
+  near one quarter. The north and south windows span the same x range in the
+  same bit order. Other cells stay out, and east-west nets cross on M4 and M6.
+- East south, about 80 um tall: four bank columns, set A over set B, R0, pins
+  facing west to the MAC that reads them, in pipeline order from west to east.
+- East north: the ingest pair, mirrored about a shared channel under the
+  chan_in pins, then the factorization engine, whose write bus runs along the
+  bank columns, and axi_regs under the s_axi pins.
+
+Every fakeram input pin needs about 50 ps of hold, so about five hold buffers
+of room are kept at each macro's pin edge. Macros sit on the manufacturing
+grid, flush with the core edge where they touch it.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 and M6 straps tie the rails and the macros' M4
+pins upward, then M7, and wide M8 and M9 straps form the top mesh. The block's
+supply pins are on M9. The drop is judged from bump sites: 16 um pads on a
+40 um lattice for each rail, VSS offset by 20 um from VDD, fed at the M9 strap
+points under each pad. The limit is 3% per rail, with the macros at their
+full-load estimates (4 mW for each 256x64, 3 mW for each 128x64 and 2 mW for
+each 64x64). These macro figures are estimates, since the macros carry no
+power data.
+
+Model accuracy
+--------------
+
+The fixed-point output is compared with a double-precision solution of the
+same equation for the same quantized channels, on 2,000 random channels of 16
+vectors each (diagonal magnitude 0.5 to 1.0, neighbours up to 0.4 times the
+diagonal, QPSK and 16APSK symbols from a quarter of full scale to full
+scale). Rounding an exact result to the output LSB alone gives 0.289 LSB RMS,
+and no output saturated in this run.
+
+=======  ===============  ===============  ===============================
+alpha    RMS error (LSB)  max error (LSB)  outputs off by more than 1 LSB
+=======  ===============  ===============  ===============================
+2**-8    0.334            2.243            0.303 %
+2**-4    0.321            1.693            0.062 %
+=======  ===============  ===============  ===============================
+
+.. code-block:: text
+
+   python3 model/accuracy.py --channels 2000 --vectors 16 --seed 1
