@@ -2,9 +2,9 @@ prec_slice interface specification
 ==================================
 
 This specification gives everything that can be seen at the ports and
-registers of prec_slice, fully enough to verify the block from. Every input is
-registered at the port and every output comes from a flop, ready signals
-included, so no combinational path runs from port to port.
+registers of prec_slice, fully enough to verify the block from. Every input
+ends at a flop and every output comes from a flop, ready signals included, so
+no combinational path runs from port to port.
 
 Ports
 -----
@@ -79,9 +79,10 @@ other; the order across beams is free. The vector's group, sof and eof are
 taken as follows: group from beam 0's symbol, sof and eof set when any of
 its symbols has them set.
 
-Beams may lead one another by up to 56 symbols. Each beam has a 64-entry
-buffer. A beam-symbol that arrives for a full buffer is accepted at the port,
-dropped and counted in SYM_DROPPED.
+Beams may lead one another by up to 56 symbols. Each beam holds up to 65
+symbols that no lane has taken: 64 in its buffer and one at the buffer's
+head. A beam-symbol that arrives while its beam's buffer is full is accepted
+at the port, dropped and counted in SYM_DROPPED.
 
 When all eight buffers hold a symbol, the oldest sequence number among their
 heads (by the difference modulo 128, read as -64..63) names the next vector.
@@ -234,7 +235,8 @@ address   name             type   reset        fields
 ========  ===============  =====  ===========  ==============================================
 
 STATUS: [7:0] frame count N, [9:8] state of set A, [11:10] state of set B
-(0 free, 1 writing, 2 ready, 3 active), [12] engine busy, [13] ingest
+(0 free, 1 writing, 2 ready, 3 active; a replaced set that vectors in a lane
+still read shows 3 until it is free), [12] engine busy, [13] ingest
 buffer 0 full, [14] ingest buffer 1 full, [15] ingest discarding after a core
 reset.
 

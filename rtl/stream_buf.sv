@@ -1,0 +1,235 @@
+// Beam stream buffers and vector alignment
+
+module stream_buf #(
+  parameter int LANES = 1
+) (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          rst_port,
+
+  input  logic          sym_in_valid,
+  output logic          sym_in_ready,
+  input  logic [39:0]   sym_in_data,
+
+  output logic          vec_valid,
+  output logic [191:0]  vec_data,
+  output logic [3:0]    vec_group,
+  output logic          vec_sof,
+  output logic          vec_eof,
+  input  logic          vec_take,
+
+  output logic          drop_frame_start,
+  output logic          cnt_incomplete,
+  output logic          cnt_dropped
+);
+
+  localparam int BEAMS = 8;
+
+  // Stored word: [23:0] q and i, [27:24] group, [28] sof, [29] eof, [36:30] seq
+  localparam int WORD = 37;
+
+  // Input register
+  logic          accept;
+  logic          in_valid;
+  logic [39:0]   in_data;
+  logic [2:0]    in_beam;
+
+  assign accept = sym_in_valid & sym_in_ready;
+  assign in_beam = in_data[26:24];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_valid <= 1'b0;
+    else
+      in_valid <= accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      in_data <= sym_in_data;
+  end
+
+  // Buffer write or drop at a full buffer
+  logic [63:0]              rf_wdata;
+  logic [BEAMS-1:0]         rf_full;
+  logic [BEAMS-1:0]         wen;
+  logic [BEAMS-1:0]         ren;
+  logic [BEAMS-1:0][63:0]   rf_rdata;
+  logic [BEAMS-1:0][5:0]    wr_ptr;
+  logic [BEAMS-1:0][5:0]    rd_ptr;
+  logic [BEAMS-1:0][6:0]    rf_count;
+  logic [BEAMS-1:0]         rd_pend;
+  logic [BEAMS-1:0]         head_valid;
+  logic [BEAMS-1:0][WORD-1:0] head;
+  logic [BEAMS-1:0]         head_sof;
+  logic [BEAMS-1:0]         head_eof;
+  logic [BEAMS-1:0]         consume;
+  logic [BEAMS-1:0]         match;
+
+  assign rf_wdata = {{(64 - WORD){1'b0}}, in_data[39:27], in_data[23:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cnt_dropped <= 1'b0;
+    else
+      cnt_dropped <= in_valid & rf_full[in_beam];
+  end
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
+    assign rf_full[b] = rf_count[b][6];
+    assign wen[b] = in_valid & (in_beam == b) & !rf_full[b];
+
+    // Prefetch the head while it is empty or leaving
+    assign ren[b] = (rf_count[b] != 7'd0) & ((!head_valid[b] & !rd_pend[b]) | consume[b]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        wr_ptr[b] <= '0;
+        rd_ptr[b] <= '0;
+        rf_count[b] <= '0;
+        rd_pend[b] <= 1'b0;
+        head_valid[b] <= 1'b0;
+      end else begin
+        if (wen[b])
+          wr_ptr[b] <= wr_ptr[b] + 6'd1;
+        if (ren[b])
+          rd_ptr[b] <= rd_ptr[b] + 6'd1;
+        rf_count[b] <= rf_count[b] + 7'(wen[b]) - 7'(ren[b]);
+        rd_pend[b] <= ren[b];
+        head_valid[b] <= rd_pend[b] | (head_valid[b] & !consume[b]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rd_pend[b])
+        head[b] <= rf_rdata[b][WORD-1:0];
+    end
+
+    assign head_sof[b] = head[b][28];
+    assign head_eof[b] = head[b][29];
+
+    rf_64x64 u_rf (
+      .clk   (clk),
+      .wen   (wen[b]),
+      .waddr (wr_ptr[b]),
+      .wdata (rf_wdata),
+      .ren   (ren[b]),
+      .raddr (rd_ptr[b]),
+      .rdata (rf_rdata[b])
+    );
+  end
+
+  // Find the heads that carry the oldest sequence number
+  logic [BEAMS-1:0] oldest;
+  logic             heads_all;
+  logic             cmp_valid;
+  logic             act;
+  logic             complete;
+  logic             discard;
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_oldest
+    logic [BEAMS-1:0] not_older;
+
+    for (genvar c = 0; c < BEAMS; c++) begin : g_pair
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [6:0] diff;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign diff = head[c][36:30] - head[b][36:30];
+      assign not_older[c] = !diff[6];
+    end
+
+    assign oldest[b] = &not_older;
+  end
+
+  assign heads_all = &head_valid;
+
+  // Register the comparison, valid while the heads stay unchanged
+  always_ff @(posedge clk) begin
+    if (rst)
+      cmp_valid <= 1'b0;
+    else
+      cmp_valid <= heads_all & !act;
+  end
+
+  // Discard every head if no head is oldest, which only a skew beyond the window can cause
+  always_ff @(posedge clk) begin
+    match <= oldest | {BEAMS{oldest == '0}};
+  end
+
+  // Present a complete vector or discard an incomplete one
+  assign act = cmp_valid & (!vec_valid | vec_take);
+  assign complete = &match;
+  assign discard = act & !complete;
+  assign consume = {BEAMS{act}} & match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vec_valid <= 1'b0;
+      cnt_incomplete <= 1'b0;
+      drop_frame_start <= 1'b0;
+    end else begin
+      vec_valid <= (act & complete) | (vec_valid & !vec_take);
+      cnt_incomplete <= discard;
+      drop_frame_start <= discard & |(match & head_sof);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (act & complete) begin
+      for (int b = 0; b < BEAMS; b++)
+        vec_data[b*24 +: 24] <= head[b][23:0];
+      vec_group <= head[0][27:24];
+      vec_sof <= |head_sof;
+      vec_eof <= |head_eof;
+    end
+  end
+
+  // Symbols held per beam that no lane has taken, input register excluded
+  logic [BEAMS-1:0][6:0] held;
+  logic [BEAMS-1:0][6:0] held_next;
+  logic [BEAMS-1:0]      reach;
+  logic [BEAMS-1:0]      reach_plus;
+  logic [BEAMS-1:0]      ready_with;
+  logic                  ready_none;
+  logic                  ready_next;
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_held
+    assign held_next[b] = held[b] + 7'(wen[b]) - 7'(vec_take) - 7'(discard & match[b]);
+    assign reach[b] = held_next[b] >= 7'(LANES);
+    assign reach_plus[b] = (LANES == 1) | (held_next[b] != 7'd0);
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        held[b] <= '0;
+      else
+        held[b] <= held_next[b];
+    end
+  end
+
+  // Ready for each beam the accepted symbol could carry, then select by its beam
+  for (genvar k = 0; k < BEAMS; k++) begin : g_ready
+    logic [BEAMS-1:0] covered;
+
+    for (genvar b = 0; b < BEAMS; b++) begin : g_cover
+      if (b == k) begin : g_self
+        assign covered[b] = reach_plus[b];
+      end else begin : g_other
+        assign covered[b] = reach[b];
+      end
+    end
+
+    assign ready_with[k] = !(&covered);
+  end
+
+  assign ready_none = !(&reach);
+  assign ready_next = accept ? ready_with[sym_in_data[26:24]] : ready_none;
+
+  always_ff @(posedge clk) begin
+    if (rst_port)
+      sym_in_ready <= 1'b0;
+    else
+      sym_in_ready <= ready_next;
+  end
+
+endmodule
