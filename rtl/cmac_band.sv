@@ -79,7 +79,7 @@ module cmac_band (
   logic [DIGITS-1:0] si_neg_q;
   logic [DIGITS-1:0] nsr_neg_q;
   logic              acc_q;
-  logic              load_q;
+  logic [1:0]        load_q;
 
   always_ff @(posedge clk) begin
     sr_one_q <= sr_one;
@@ -90,7 +90,14 @@ module cmac_band (
     si_neg_q <= si_neg;
     nsr_neg_q <= nsr_neg;
     acc_q <= acc;
-    load_q <= acc_q;
+  end
+
+  // One load enable for each part of t
+  for (genvar k = 0; k < 2; k++) begin : g_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      load_q[k] <= acc_q;
+    end
   end
 
   // Partial products of conj(h) s: real hr sr + hi si, imaginary hr si - hi sr
@@ -136,9 +143,15 @@ module cmac_band (
   logic [WIDTH-1:0] cs_re_carry_q;
   logic [WIDTH-1:0] cs_im_sum_q;
   logic [WIDTH-1:0] cs_im_carry_q;
-  logic [WIDTH-1:0] acc_mask;
+  logic [7:0]       acc_row_q;
 
-  assign acc_mask = {WIDTH{acc_q}};
+  // Give each masked row its own copy of the accumulate select
+  for (genvar k = 0; k < 8; k++) begin : g_acc
+    (* keep *)
+    always_ff @(posedge clk) begin
+      acc_row_q[k] <= acc;
+    end
+  end
 
   // Constant row: sign extension, last row increments, rounding half
   logic [WIDTH-1:0] const_re;
@@ -159,8 +172,8 @@ module cmac_band (
   logic [WIDTH-1:0]                tree_im_sum;
   logic [WIDTH-1:0]                tree_im_carry;
 
-  assign rows_re = {const_re, peer_re_carry & acc_mask, peer_re_sum & acc_mask, cs_re_carry_q & acc_mask, cs_re_sum_q & acc_mask, pp_re_b, pp_re_a};
-  assign rows_im = {const_im, peer_im_carry & acc_mask, peer_im_sum & acc_mask, cs_im_carry_q & acc_mask, cs_im_sum_q & acc_mask, pp_im_b, pp_im_a};
+  assign rows_re = {const_re, peer_re_carry & {WIDTH{acc_row_q[3]}}, peer_re_sum & {WIDTH{acc_row_q[2]}}, cs_re_carry_q & {WIDTH{acc_row_q[1]}}, cs_re_sum_q & {WIDTH{acc_row_q[0]}}, pp_re_b, pp_re_a};
+  assign rows_im = {const_im, peer_im_carry & {WIDTH{acc_row_q[7]}}, peer_im_sum & {WIDTH{acc_row_q[6]}}, cs_im_carry_q & {WIDTH{acc_row_q[5]}}, cs_im_sum_q & {WIDTH{acc_row_q[4]}}, pp_im_b, pp_im_a};
 
   cmac_tree #(.ROWS(PART_ROWS), .WIDTH(WIDTH)) u_tree_re (
     .rows  (rows_re),
@@ -189,8 +202,10 @@ module cmac_band (
   assign total_im = cs_im_sum_q + cs_im_carry_q;
 
   always_ff @(posedge clk) begin
-    if (load_q)
-      t <= {total_im[WIDTH-1:FRAC], total_re[WIDTH-1:FRAC]};
+    if (load_q[0])
+      t[19:0] <= total_re[WIDTH-1:FRAC];
+    if (load_q[1])
+      t[39:20] <= total_im[WIDTH-1:FRAC];
   end
 
 endmodule

@@ -17,7 +17,7 @@ module cmac_loop #(
   localparam int WIDTH  = 38;
   localparam int YWIDTH = 20;
   localparam int DIGITS = 8;
-  localparam int PART_ROWS = 2 * DIGITS + 3;
+  localparam int PART_ROWS = 2 * DIGITS + 2;
   localparam int FRAC   = 13;
 
   // Sign-extension constant of the two products of one output part
@@ -70,74 +70,127 @@ module cmac_loop #(
     .neg    (li_neg_im)
   );
 
-  logic [DIGITS-1:0] a_one_q;
-  logic [DIGITS-1:0] a_two_q;
-  logic [DIGITS-1:0] a_neg_q;
-  logic [DIGITS-1:0] b_one_q;
-  logic [DIGITS-1:0] b_two_q;
-  logic [DIGITS-1:0] b_neg_re_q;
-  logic [DIGITS-1:0] b_neg_im_q;
-  logic              round_q;
-  logic              use_acc_q;
-  logic              load_q;
+  // Register the digit selects once per multiplier to limit their fanout.
+  // Keep stops synthesis from merging the equal copies again.
+  logic [DIGITS-1:0] re_a_one_q;
+  logic [DIGITS-1:0] re_a_two_q;
+  logic [DIGITS-1:0] re_a_neg_q;
+  logic [DIGITS-1:0] im_a_one_q;
+  logic [DIGITS-1:0] im_a_two_q;
+  logic [DIGITS-1:0] im_a_neg_q;
+  logic [DIGITS-1:0] re_b_one_q;
+  logic [DIGITS-1:0] re_b_two_q;
+  logic [DIGITS-1:0] re_b_neg_q;
+  logic [DIGITS-1:0] im_b_one_q;
+  logic [DIGITS-1:0] im_b_two_q;
+  logic [DIGITS-1:0] im_b_neg_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    a_one_q <= lr_one;
-    a_two_q <= lr_two;
-    a_neg_q <= lr_neg;
-    b_one_q <= li_one;
-    b_two_q <= li_two;
-    b_neg_re_q <= li_neg_re;
-    b_neg_im_q <= li_neg_im;
-    round_q <= round;
-    use_acc_q <= use_acc;
-    load_q <= round_q;
+    re_a_one_q <= lr_one;
+    re_a_two_q <= lr_two;
+    re_a_neg_q <= lr_neg;
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    im_a_one_q <= lr_one;
+    im_a_two_q <= lr_two;
+    im_a_neg_q <= lr_neg;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    re_b_one_q <= li_one;
+    re_b_two_q <= li_two;
+    re_b_neg_q <= li_neg_re;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    im_b_one_q <= li_one;
+    im_b_two_q <= li_two;
+    im_b_neg_q <= li_neg_im;
+  end
+
+  // Control, with one accumulator select per half row and one load enable
+  // per result part
+  localparam int ACC_COPIES  = 8;
+  localparam int LOAD_COPIES = 2;
+
+  logic                   round_q;
+  logic [ACC_COPIES-1:0]  use_acc_q;
+  logic [LOAD_COPIES-1:0] load_q;
+
+  always_ff @(posedge clk) begin
+    round_q <= round;
+  end
+
+  for (genvar k = 0; k < ACC_COPIES; k++) begin : g_acc
+    (* keep *)
+    always_ff @(posedge clk) begin
+      use_acc_q[k] <= use_acc;
+    end
+  end
+
+  for (genvar k = 0; k < LOAD_COPIES; k++) begin : g_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      load_q[k] <= round_q;
+    end
+  end
+
+  logic [19:0] op_re_a;
+  logic [19:0] op_re_b;
+  logic [19:0] op_im_a;
+  logic [19:0] op_im_b;
+
+  assign op_re_a = result[19:0];
+  assign op_re_b = result[39:20];
+  assign op_im_a = result[39:20];
+  assign op_im_b = result[19:0];
+
   // Partial products, real part -Lr*xr -/+ Li*xi, imaginary part -Lr*xi +/- Li*xr
-  logic [19:0]                     op_re;
-  logic [19:0]                     op_im;
   logic [DIGITS-1:0][WIDTH-1:0]    pp_re_a;
   logic [DIGITS-1:0][WIDTH-1:0]    pp_re_b;
   logic [DIGITS-1:0][WIDTH-1:0]    pp_im_a;
   logic [DIGITS-1:0][WIDTH-1:0]    pp_im_b;
 
-  assign op_re = result[19:0];
-  assign op_im = result[39:20];
-
   cmac_pp #(.DIGITS(DIGITS), .YWIDTH(YWIDTH), .WIDTH(WIDTH)) u_pp_re_a (
-    .one  (a_one_q),
-    .two  (a_two_q),
-    .neg  (a_neg_q),
-    .y    (op_re),
+    .one  (re_a_one_q),
+    .two  (re_a_two_q),
+    .neg  (re_a_neg_q),
+    .y    (op_re_a),
     .rows (pp_re_a)
   );
 
   cmac_pp #(.DIGITS(DIGITS), .YWIDTH(YWIDTH), .WIDTH(WIDTH)) u_pp_re_b (
-    .one  (b_one_q),
-    .two  (b_two_q),
-    .neg  (b_neg_re_q),
-    .y    (op_im),
+    .one  (re_b_one_q),
+    .two  (re_b_two_q),
+    .neg  (re_b_neg_q),
+    .y    (op_re_b),
     .rows (pp_re_b)
   );
 
   cmac_pp #(.DIGITS(DIGITS), .YWIDTH(YWIDTH), .WIDTH(WIDTH)) u_pp_im_a (
-    .one  (a_one_q),
-    .two  (a_two_q),
-    .neg  (a_neg_q),
-    .y    (op_im),
+    .one  (im_a_one_q),
+    .two  (im_a_two_q),
+    .neg  (im_a_neg_q),
+    .y    (op_im_a),
     .rows (pp_im_a)
   );
 
   cmac_pp #(.DIGITS(DIGITS), .YWIDTH(YWIDTH), .WIDTH(WIDTH)) u_pp_im_b (
-    .one  (b_one_q),
-    .two  (b_two_q),
-    .neg  (b_neg_im_q),
-    .y    (op_re),
+    .one  (im_b_one_q),
+    .two  (im_b_two_q),
+    .neg  (im_b_neg_q),
+    .y    (op_im_b),
     .rows (pp_im_b)
   );
 
   // Pending accumulator or the fed term
+  localparam int HALF = WIDTH / 2;
+
   logic [WIDTH-1:0] cs_re_sum_q;
   logic [WIDTH-1:0] cs_re_carry_q;
   logic [WIDTH-1:0] cs_im_sum_q;
@@ -151,10 +204,14 @@ module cmac_loop #(
 
   assign feed_re = {{(WIDTH-YWIDTH-FRAC){feed[19]}}, feed[19:0], {FRAC{1'b0}}};
   assign feed_im = {{(WIDTH-YWIDTH-FRAC){feed[39]}}, feed[39:20], {FRAC{1'b0}}};
-  assign pend_re_sum = use_acc_q ? cs_re_sum_q : feed_re;
-  assign pend_re_carry = use_acc_q ? cs_re_carry_q : '0;
-  assign pend_im_sum = use_acc_q ? cs_im_sum_q : feed_im;
-  assign pend_im_carry = use_acc_q ? cs_im_carry_q : '0;
+  assign pend_re_sum[HALF-1:0] = use_acc_q[0] ? cs_re_sum_q[HALF-1:0] : feed_re[HALF-1:0];
+  assign pend_re_sum[WIDTH-1:HALF] = use_acc_q[1] ? cs_re_sum_q[WIDTH-1:HALF] : feed_re[WIDTH-1:HALF];
+  assign pend_re_carry[HALF-1:0] = use_acc_q[2] ? cs_re_carry_q[HALF-1:0] : '0;
+  assign pend_re_carry[WIDTH-1:HALF] = use_acc_q[3] ? cs_re_carry_q[WIDTH-1:HALF] : '0;
+  assign pend_im_sum[HALF-1:0] = use_acc_q[4] ? cs_im_sum_q[HALF-1:0] : feed_im[HALF-1:0];
+  assign pend_im_sum[WIDTH-1:HALF] = use_acc_q[5] ? cs_im_sum_q[WIDTH-1:HALF] : feed_im[WIDTH-1:HALF];
+  assign pend_im_carry[HALF-1:0] = use_acc_q[6] ? cs_im_carry_q[HALF-1:0] : '0;
+  assign pend_im_carry[WIDTH-1:HALF] = use_acc_q[7] ? cs_im_carry_q[WIDTH-1:HALF] : '0;
 
   // Constant row: sign extension, last row increments, rounding half
   logic [WIDTH-1:0] const_re;
@@ -162,10 +219,33 @@ module cmac_loop #(
   logic [1:0]       last_re;
   logic [1:0]       last_im;
 
-  assign last_re = {a_neg_q[DIGITS-1] & b_neg_re_q[DIGITS-1], a_neg_q[DIGITS-1] ^ b_neg_re_q[DIGITS-1]};
-  assign last_im = {a_neg_q[DIGITS-1] & b_neg_im_q[DIGITS-1], a_neg_q[DIGITS-1] ^ b_neg_im_q[DIGITS-1]};
+  assign last_re = {re_a_neg_q[DIGITS-1] & re_b_neg_q[DIGITS-1], re_a_neg_q[DIGITS-1] ^ re_b_neg_q[DIGITS-1]};
+  assign last_im = {im_a_neg_q[DIGITS-1] & im_b_neg_q[DIGITS-1], im_a_neg_q[DIGITS-1] ^ im_b_neg_q[DIGITS-1]};
   assign const_re = BIAS | (WIDTH'(last_re) << (2 * DIGITS - 2)) | (WIDTH'(round_q) << (FRAC - 1));
   assign const_im = BIAS | (WIDTH'(last_im) << (2 * DIGITS - 2)) | (WIDTH'(round_q) << (FRAC - 1));
+
+  // Fold the rows that come straight from flops while the products form
+  logic [2:0][WIDTH-1:0] early_re;
+  logic [2:0][WIDTH-1:0] early_im;
+  logic [WIDTH-1:0]      early_re_sum;
+  logic [WIDTH-1:0]      early_re_carry;
+  logic [WIDTH-1:0]      early_im_sum;
+  logic [WIDTH-1:0]      early_im_carry;
+
+  assign early_re = {const_re, pend_re_carry, pend_re_sum};
+  assign early_im = {const_im, pend_im_carry, pend_im_sum};
+
+  cmac_tree #(.ROWS(3), .WIDTH(WIDTH)) u_early_re (
+    .rows  (early_re),
+    .sum   (early_re_sum),
+    .carry (early_re_carry)
+  );
+
+  cmac_tree #(.ROWS(3), .WIDTH(WIDTH)) u_early_im (
+    .rows  (early_im),
+    .sum   (early_im_sum),
+    .carry (early_im_carry)
+  );
 
   // Compress to carry-save form
   logic [PART_ROWS-1:0][WIDTH-1:0] rows_re;
@@ -175,8 +255,8 @@ module cmac_loop #(
   logic [WIDTH-1:0]             tree_im_sum;
   logic [WIDTH-1:0]             tree_im_carry;
 
-  assign rows_re = {const_re, pend_re_carry, pend_re_sum, pp_re_b, pp_re_a};
-  assign rows_im = {const_im, pend_im_carry, pend_im_sum, pp_im_b, pp_im_a};
+  assign rows_re = {early_re_carry, early_re_sum, pp_re_b, pp_re_a};
+  assign rows_im = {early_im_carry, early_im_sum, pp_im_b, pp_im_a};
 
   cmac_tree #(.ROWS(PART_ROWS), .WIDTH(WIDTH)) u_tree_re (
     .rows  (rows_re),
@@ -198,33 +278,26 @@ module cmac_loop #(
   end
 
   // Final add, drop the fraction, saturate to 20 bits
-  logic [WIDTH-1:0]       total_re;
-  logic [WIDTH-1:0]       total_im;
-  logic [WIDTH-FRAC-1:0]  whole_re;
-  logic [WIDTH-FRAC-1:0]  whole_im;
-  logic [19:0]            next_re;
-  logic [19:0]            next_im;
+  logic [19:0] next_re;
+  logic [19:0] next_im;
 
-  assign total_re = cs_re_sum_q + cs_re_carry_q;
-  assign total_im = cs_im_sum_q + cs_im_carry_q;
-  assign whole_re = total_re[WIDTH-1:FRAC];
-  assign whole_im = total_im[WIDTH-1:FRAC];
-
-  cmac_sat #(.IN(WIDTH-FRAC), .OUT(20)) u_sat_re (
-    .value  (whole_re),
-    .result (next_re),
-    .clamped()
+  cmac_addsat #(.WIDTH(WIDTH), .FRAC(FRAC), .OUT(20)) u_add_re (
+    .sum    (cs_re_sum_q),
+    .carry  (cs_re_carry_q),
+    .result (next_re)
   );
 
-  cmac_sat #(.IN(WIDTH-FRAC), .OUT(20)) u_sat_im (
-    .value  (whole_im),
-    .result (next_im),
-    .clamped()
+  cmac_addsat #(.WIDTH(WIDTH), .FRAC(FRAC), .OUT(20)) u_add_im (
+    .sum    (cs_im_sum_q),
+    .carry  (cs_im_carry_q),
+    .result (next_im)
   );
 
   always_ff @(posedge clk) begin
-    if (load_q)
-      result <= {next_im, next_re};
+    if (load_q[0])
+      result[19:0] <= next_re;
+    if (load_q[1])
+      result[39:20] <= next_im;
   end
 
 endmodule

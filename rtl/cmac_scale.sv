@@ -118,7 +118,8 @@ module cmac_scale (
   logic [B_DIGITS-1:0] bim_neg_q;
   logic [WIDTH-1:0]    const_re_q;
   logic [WIDTH-1:0]    const_im_q;
-  logic                scale_q;
+  logic                scale_re_q;
+  logic                scale_im_q;
 
   always_ff @(posedge clk) begin
     are_one_q <= are_one;
@@ -135,15 +136,25 @@ module cmac_scale (
     bim_neg_q <= bim_neg;
     const_re_q <= const_re;
     const_im_q <= const_im;
-    scale_q <= scale;
+  end
+
+  // Give each multiplicand mux its own select
+  (* keep *)
+  always_ff @(posedge clk) begin
+    scale_re_q <= scale;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    scale_im_q <= scale;
   end
 
   // Multiplicands: z for scaling, the channel term otherwise
   logic [19:0] y_re;
   logic [19:0] y_im;
 
-  assign y_re = scale_q ? z[19:0] : {{4{h[15]}}, h[15:0]};
-  assign y_im = scale_q ? z[39:20] : {{4{h[15]}}, h[15:0]};
+  assign y_re = scale_re_q ? z[19:0] : {{4{h[15]}}, h[15:0]};
+  assign y_im = scale_im_q ? z[39:20] : {{4{h[15]}}, h[15:0]};
 
   logic [A_DIGITS-1:0][WIDTH-1:0] pp_re_a;
   logic [A_DIGITS-1:0][WIDTH-1:0] pp_im_a;

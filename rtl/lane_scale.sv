@@ -40,9 +40,22 @@ module lane_scale (
   end
 
   // Add the carry-save pair, rounding half already included
+  logic [36:0] total_re;
+  logic [36:0] total_im;
   logic [36:0] sum_re_q;
   logic [36:0] sum_im_q;
-  logic [4:0]  shift_sh;
+
+  cmac_add #(.WIDTH(37)) u_add_re (
+    .a   (re_sum),
+    .b   (re_carry),
+    .sum (total_re)
+  );
+
+  cmac_add #(.WIDTH(37)) u_add_im (
+    .a   (im_sum),
+    .b   (im_carry),
+    .sum (total_im)
+  );
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -52,19 +65,32 @@ module lane_scale (
   end
 
   always_ff @(posedge clk) begin
-    sum_re_q <= re_sum + re_carry;
-    sum_im_q <= im_sum + im_carry;
-    shift_sh <= add_sh;
+    sum_re_q <= total_re;
+    sum_im_q <= total_im;
     w_index <= add_index;
     w_bank <= add_bank;
+  end
+
+  // Give each part its own shift amount, each bit steers a row of muxes
+  logic [4:0] shift_re_sh;
+  logic [4:0] shift_im_sh;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    shift_re_sh <= add_sh;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    shift_im_sh <= add_sh;
   end
 
   // Shift right by sh and saturate to 20 bits
   logic [36:0] shifted_re;
   logic [36:0] shifted_im;
 
-  assign shifted_re = $signed(sum_re_q) >>> shift_sh;
-  assign shifted_im = $signed(sum_im_q) >>> shift_sh;
+  assign shifted_re = $signed(sum_re_q) >>> shift_re_sh;
+  assign shifted_im = $signed(sum_im_q) >>> shift_im_sh;
 
   cmac_sat #(.IN(37), .OUT(20)) u_sat_re (
     .value   (shifted_re),
