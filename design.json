@@ -6,38 +6,96 @@
     "rtl/ram_256x64.sv",
     "rtl/rf_128x64.sv",
     "rtl/rf_64x64.sv",
-    "rtl/stream_buf.sv",
-    "rtl/band_xbar.sv",
-    "rtl/coef_bank.sv",
     "rtl/applier_lane.sv",
-    "rtl/out_merge.sv",
-    "rtl/chan_ingest.sv",
-    "rtl/fact_engine.sv",
-    "rtl/status_cnt.sv",
     "rtl/axi_regs.sv",
+    "rtl/band_xbar.sv",
+    "rtl/chan_ingest.sv",
+    "rtl/cmac_add.sv",
+    "rtl/cmac_addsat.sv",
+    "rtl/cmac_band.sv",
+    "rtl/cmac_booth.sv",
+    "rtl/cmac_loop.sv",
+    "rtl/cmac_pp.sv",
+    "rtl/cmac_sat.sv",
+    "rtl/cmac_scale.sv",
+    "rtl/cmac_tree.sv",
+    "rtl/coef_bank.sv",
+    "rtl/fact_add.sv",
+    "rtl/fact_booth.sv",
+    "rtl/fact_csa_tree.sv",
+    "rtl/fact_decode.sv",
+    "rtl/fact_engine.sv",
+    "rtl/fact_mac.sv",
+    "rtl/fact_recip.sv",
+    "rtl/fact_shift.sv",
+    "rtl/lane_ctrl.sv",
+    "rtl/lane_scale.sv",
+    "rtl/lane_wbuf.sv",
+    "rtl/out_merge.sv",
     "rtl/rtn_pipe.sv",
+    "rtl/status_cnt.sv",
+    "rtl/stream_buf.sv",
     "rtl/prec_slice.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "prec_slice_tb",
-    "files": ["tb/prec_slice_tb.sv"],
+    "files": [
+      "tb/prec_slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/prec_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_beam_symbols_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beam_symbols_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
