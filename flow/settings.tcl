@@ -1,0 +1,80 @@
+# prec_slice flow settings
+
+# Platform
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set macro_names {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach name $macro_names {
+  lappend macro_lefs $platform/lef/$name.lef
+  lappend macro_libs $lib_dir/$name.lib
+}
+
+# Threshold voltage flavours (tag in the cell name, tag in the file name)
+set vt_flavours {R RVT L LVT SL SLVT}
+set vt_max_share(SL) 0.25
+
+# Standard cell files of one flavour at one corner (SS, TT, FF)
+proc cell_libs {tag corner} {
+  global lib_dir vt_flavours
+  set flavour [dict get $vt_flavours $tag]
+  set files {}
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+  }
+  lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  return $files
+}
+
+proc cell_lef {tag} {
+  global platform
+  return $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# Synthesis
+set synth_corner SS
+set synth_flavours {R L}
+set synth_period_ps 1000
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* *DC_ASAP7*}
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_group 4
+set tie_lo {TIELOx1_ASAP7_75t_R L}
+set tie_hi {TIEHIx1_ASAP7_75t_R H}
+set pass_buffer {BUFx2_ASAP7_75t_R A Y}
+
+# Floorplan
+set target_utilization 0.46
+set aspect_ratio 1.5
+set core_margin 1.08
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set macro_halo 0.54
+set pin_edge_keepout 2.7
+set stream_zone_width 50.0
+set corridor {55.0 90.0}
+set bank_zone_height 80.0
+set ingest_channel 16.0
+set station_inverter_cell INVx3_ASAP7_75t_R
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_pitch 0.192
+set rtn_layers {M5 M7}
+
+# Routing and supply layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_only_layers {M8 M9}
+
+# Scan
+set scan_flop SDFHx1_ASAP7_75t_R
+
+# Placement
+set thread_count 4
+set place_density 0.60
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *DC_ASAP7*}
+set slow_corner SS
