@@ -8,11 +8,16 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # axi_clk
 # The divider sits outside the block, so axi_clk is generated on its own port.
 create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
-# Give axi_clk 0 to 50 ps of source latency, the window in which it reaches its port after core_clk.
-set_clock_latency -source -early 0 [get_clocks axi_clk]
-set_clock_latency -source -late 50 [get_clocks axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+# Integration window between the clocks
+# axi_clk reaches its port 0 to 50 ps after its core_clk edge. The window is added to the uncertainty of the
+# side that it hurts, because a source latency on a generated clock would replace the propagated one.
+set_clock_uncertainty -setup 30 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 58 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 80 -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 8 -from [get_clocks axi_clk] -to [get_clocks core_clk]
 
 # Propagated clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -175,10 +175,15 @@ module stream_buf #(
     end
   end
 
+  for (genvar b = 0; b < BEAMS; b++) begin : g_vec_data
+    always_ff @(posedge clk) begin
+      if (act & complete)
+        vec_data[b*24 +: 24] <= head[b][23:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (act & complete) begin
-      for (int b = 0; b < BEAMS; b++)
-        vec_data[b*24 +: 24] <= head[b][23:0];
       vec_group <= head[0][27:24];
       vec_sof <= |head_sof;
       vec_eof <= |head_eof;

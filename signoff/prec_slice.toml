@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/flow/lanes1/prec_slice.v"
+odb = "build/flow/lanes1/6_final.odb"
+gds = "build/flow/lanes1/6_final.gds"
 
 # Modes
 [[mode]]
