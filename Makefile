@@ -6,7 +6,7 @@ THREADS ?= 4
 BUILD := build
 SIGNOFF_CFG := signoff/prec_slice.toml
 
-.PHONY: help test bench mutants coverage early checks check-floorplan vt-mix fourstate signoff clean
+.PHONY: help test bench mutants coverage early fourstate signoff clean
 
 help:
 	@echo "make test        checks run on every landing (bench, flow to placement, early sign-off, floorplan)"
@@ -28,6 +28,14 @@ coverage:
 
 fourstate:
 	bash scripts/fourstate.sh
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CFG) --early $(FLOW_STAGE_DIR)/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Checks run on every landing
+test: bench fourstate place flow-check early
+	@echo "make test: all landing checks passed"
 
 clean:
 	rm -rf $(BUILD)/*

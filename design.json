@@ -65,15 +65,29 @@
   "bench": {
     "top": "prec_slice_tb",
     "files": [
+      "tb/tb_ref.sv",
       "tb/prec_slice_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=rtn +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=skew +seed=5",
+      "+test=overflow +seed=6",
+      "+test=sets +seed=7",
+      "+test=sat +seed=8",
+      "+test=axi +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_min +seed=11",
+      "+test=cross +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

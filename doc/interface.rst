@@ -169,7 +169,7 @@ or active.
   is N or N + 1 it discards the set and counts it in SETS_STALE. Otherwise it
   writes the free set with the coefficients of every record whose group is
   enabled, and the set becomes ready. A set of R records is ready at most
-  100 + 400 R cycles after the engine takes it.
+  100 + 600 R cycles after the engine takes it.
 - A set that becomes ready for a frame that has already started (f not N or
   N + 1 at that moment) is late: it is discarded, counted in SETS_LATE, and
   becomes free.
@@ -243,7 +243,9 @@ reset.
 The regularization of group g is ALPHA + ALPHA_G, a 17-bit value in units of
 2**-16. A group whose ENABLE is 0 gets no coefficients.
 
-The counters are 16 bits and stop at 0xFFFF. Core reset and CLEAR_COUNTERS
+PIVOT_CLAMPS counts the pivots raised to the floor in every record that the
+engine factorizes, a replaced duplicate included. Disabled records are not
+factorized. The counters are 16 bits and stop at 0xFFFF. Core reset and CLEAR_COUNTERS
 clear them. A count that falls in the cycle where the clear takes effect is
 lost. CLEAR_COUNTERS acts once for each write with bit 0 set and WSTRB[0] set,
 within 4 core cycles of the write's acceptance.

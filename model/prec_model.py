@@ -491,7 +491,8 @@ class Slice:
     def sym_word(self, word):
         symbol = unpack_symbol(word)
         queue = self.beams[symbol["beam"]]
-        if len(queue) >= 64:
+        # 64 symbols in the beam's buffer and one at its head
+        if len(queue) >= 65:
             self.count("SYM_DROPPED")
         else:
             queue.append(symbol)
@@ -773,7 +774,7 @@ def selftest():
     model.chan_word(*flush)
     send_set(model, set_words(0, [3]))
     send_vector(model, 0, group=3, sof=True)
-    for seq in range(65):
+    for seq in range(66):
         model.sym_word(pack_symbol(0, 0, 5, 0, False, False, seq + 1))
     check("disabled group gives zeros", model.counters["VEC_NOGROUP"] == 1)
     check("symbol for a full buffer is dropped", model.counters["SYM_DROPPED"] == 1)
