@@ -251,14 +251,17 @@ the host sees are in the interface specification. Inside the slice:
 Factorization engine
 ~~~~~~~~~~~~~~~~~~~~
 
-The engine is the one control-heavy unit. For each record of a set it reads the
-13 words from the ingest buffer, samples the group's enable and the
-regularization from the register block, forms ``gd``, ``g1`` and ``g2`` for all
-eight positions, then runs the LDL recursion position by position. A
-restoring divider gives the 16-bit mantissa of the reciprocal. A shared
-complex multiplier serves the Gram terms, the numerators and the ``L`` values.
-It writes the four roles of one position into the four banks of the set in
-the same cycle, and needs at most 400 cycles a record.
+The engine is the one control-heavy unit. It runs once a frame, so it is
+built small and sequential. For each record of a set it samples the group's
+enable and the regularization from the register block, then runs the LDL
+recursion position by position. It reads the channel words that each step
+needs from the ingest buffer again rather than holding the record in flops,
+and forms the Gram terms of a position when the recursion reaches it. One
+pipelined real multiplier serves the Gram terms, the numerators and the ``L``
+values. A restoring divider gives the mantissa of the reciprocal, 17 quotient
+bits before the limit to 65535. The engine writes one bank word a cycle and
+needs at most 600 cycles a record. A later record of a group replaces an
+earlier one, and a later disabled record removes the group from the set.
 
 Stream buffers and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
