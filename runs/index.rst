@@ -1,0 +1,17 @@
+Run records
+===========
+
+One row for each run that decided something. WNS and TNS are setup at the
+slow corner; hold is the worst hold slack at the fast corner. Area is the
+standard-cell and macro area over the core.
+
+===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
+run                  commit   stage reached   WNS (ps)  TNS (ns)  hold      overflow  DRC    area                 record
+===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
+trial synthesis      0ee72ae  synthesis       n/a       n/a       n/a       n/a       n/a    51,414 / 86,907      trial_synthesis.rst
+                                                                                             cells (1 / 2 lanes)
+first placement      2f53f0f  placement       +2.0      0         not run   not run   n/a    49% (12,818 um2)     placement.rst
+===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
+
+Unit runs that decided the RTL (not part of the repository's flow):
+engine_rework.rst and lane_timing.rst. Constraint fix: early_sdc.rst.
