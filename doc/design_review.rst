@@ -117,8 +117,8 @@ First review
      - At two M5 tracks a pin, a 30 um window holds 312 of the 320
        return-link pins.
      - low
-     - Pins alternate between M5 and M7 in a window of about 34 um, and the
-       corridor widens to about 35 um.
+     - Pins alternate between M5 and M7, a pair every 0.192 um, so the 320
+       pins fit a window of 30.6 um in a corridor of about 35 um.
      - The floorplan check on the placed design (same x range and bit order
        on both edges).
    * - DR12

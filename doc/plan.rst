@@ -363,7 +363,7 @@ RTL freeze and never grows. Macro area is 5,524 um2.
 
 .. code-block:: text
 
-        north: clocks, resets | rtn_in window | s_axi_* | chan_in_*
+        north: clocks, resets | rtn_in window | chan_in_* | s_axi_*
   +-------------------+--------+---------------------------------------------+
   | SB col W | SB col |  rtn   | ingest RAM pair  | fact_engine              |
   | (MY)     | E (R0) |corridor|  chan_ingest     | axi_regs                 |
@@ -377,15 +377,16 @@ RTL freeze and never grows. Macro area is 5,524 um2.
   facing a shared logic channel (west column MY, east column R0). The west
   column splits into two pairs so that the sym_in pins enter at mid-height.
 - Corridor, about 35 um wide near x = 55 to 90 um: the rtn bus on M5 and M7.
-  Pins alternate between the two layers so that 320 pins fit a window of
-  about 34 um. Station 1 sits near three quarters of the height and station 2
-  near one quarter. The north and south windows span the same x range in the
+  Pins alternate between the two layers, a pair every 0.192 um on the M5 and
+  M7 tracks, so that 320 pins fit a window of 30.6 um. Station 1 sits near
+  three quarters of the height and station 2 near one quarter, each placed
+  in bit order. The north and south windows span the same x range in the
   same bit order. Other cells stay out, and east-west nets cross on M4 and M6.
 - East south, about 80 um tall: four bank columns, set A over set B, R0, pins
   facing west to the MAC that reads them, in pipeline order from west to east.
 - East north: the ingest pair, mirrored about a shared channel under the
   chan_in pins, then the factorization engine, whose write bus runs along the
-  bank columns, and axi_regs under the s_axi pins.
+  bank columns, and axi_regs under the s_axi pins east of chan_in.
 
 Every fakeram input pin needs about 50 ps of hold, so about five hold buffers
 of room are kept at each macro's pin edge. Macros sit on the manufacturing
