@@ -6,10 +6,10 @@ THREADS ?= 4
 BUILD := build
 SIGNOFF_CFG := signoff/prec_slice.toml
 
-.PHONY: help test bench mutants coverage early fourstate signoff clean
+.PHONY: help test bench function mutants coverage early fourstate signoff clean
 
 help:
-	@echo "make test        checks run on every landing (bench, flow to placement, early sign-off, floorplan)"
+	@echo "make test        checks run on every landing (bench, mutants, flow to placement, early sign-off, floorplan)"
 	@echo "make bench       sign-off lock, design and bench checks"
 	@echo "make synth | floorplan | place    flow stages"
 	@echo "make signoff     full rebuild and sign-off"
@@ -19,6 +19,10 @@ help:
 # Function
 bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# Bench, mutants and the bench's goals in one run
+function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,goals -j $(THREADS) --out $(BUILD)/signoff/function
 
 mutants:
 	signoff run $(SIGNOFF_CFG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
@@ -34,8 +38,8 @@ early: place
 	signoff run $(SIGNOFF_CFG) --early $(FLOW_STAGE_DIR)/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
 
 # Checks run on every landing
-test: bench fourstate place flow-check early
-	@echo "make test: all landing checks passed"
+test: function fourstate place flow-check early
+	@echo "landing checks: 5 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*
