@@ -1,5 +1,5 @@
 # prec_slice sign-off configuration
-include = "signoff/prec_slice.limits.toml"
+include = ["signoff/prec_slice.limits.toml", "signoff/prec_slice.power.toml"]
 design = "design.json"
 patience = 4
 
