@@ -1,9 +1,5 @@
 # Bump feed points for the static drop
 
-# Reads the M9 supply straps of a database and writes the [power] sources of
-# the sign-off configuration: 16 um pads on a 40 um lattice for each rail, VSS
-# offset by 20 um from VDD in x and y, each fed at points on the M9 strap
-# under it.
 set db_path [expr {[info exists ::env(DB)] ? $::env(DB) : "build/flow/lanes1/2_floorplan.odb"}]
 set out_path [expr {[info exists ::env(OUT)] ? $::env(OUT) : "signoff/prec_slice.power.toml"}]
 read_db $db_path
@@ -24,7 +20,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Place the pads on each strap and the feed points under them
+# Place 16 um pads on a 40 um lattice along each strap, VSS 20 um from VDD
 set pad 16.0
 set lattice 40.0
 set offsets {VDD 20.0 VSS 0.0}
