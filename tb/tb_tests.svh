@@ -639,6 +639,69 @@
     end
     cycles(20);
 
+    // Keep the request valid across each acceptance, so that a ready left high
+    // for a second cycle would take the next request while the response waits.
+    $display("axi: back-to-back requests behind held responses");
+    axi_ready_pct = 0;
+    cycles(4);
+    @(posedge axi_clk);
+    tb_s_axi_arvalid <= 1'b1;
+    tb_s_axi_araddr <= R_ALPHA;
+    tb_s_axi_awvalid <= 1'b1;
+    tb_s_axi_awaddr <= R_GROUP + 12'h004;
+    tb_s_axi_wvalid <= 1'b1;
+    tb_s_axi_wdata <= 32'h1_3333;
+    tb_s_axi_wstrb <= 4'hF;
+    for (int k = 0; k < 3; k++) begin
+      bit r_taken;
+      bit w_taken;
+      int waited;
+
+      // wait for both requests of this round
+      r_taken = 0;
+      w_taken = 0;
+      waited = 0;
+      while (!(r_taken && w_taken) && waited < 40) begin
+        @(posedge axi_clk);
+        waited++;
+        if (s_axi_arvalid_s && s_axi_arready_s) begin
+          r_taken = 1;
+          tb_s_axi_araddr <= R_GROUP + 12'(4 * (k + 2));
+        end
+        if (s_axi_awvalid_s && s_axi_awready_s) begin
+          w_taken = 1;
+          tb_s_axi_awaddr <= R_GROUP + 12'(4 * (k + 2));
+          tb_s_axi_wdata <= 32'h1_4444 + 32'(k);
+        end
+      end
+      if (!(r_taken && w_taken)) fail($sformatf("back-to-back round %0d: read taken %0d, write taken %0d", k, r_taken, w_taken));
+
+      // hold the next requests behind the waiting responses
+      accepted = 0;
+      repeat (12) begin
+        @(posedge axi_clk);
+        if (s_axi_arvalid_s && s_axi_arready_s) accepted++;
+        if (s_axi_awvalid_s && s_axi_awready_s) accepted++;
+      end
+      if (accepted != 0) fail($sformatf("back-to-back round %0d: %0d request(s) taken while the responses waited", k, accepted));
+      axi_ready_pct = 100;
+      @(posedge axi_clk);
+      @(posedge axi_clk);
+      axi_ready_pct = 0;
+    end
+    forever begin
+      @(posedge axi_clk);
+      if (s_axi_arvalid_s && s_axi_arready_s) tb_s_axi_arvalid <= 1'b0;
+      if (s_axi_awvalid_s && s_axi_awready_s) begin
+        tb_s_axi_awvalid <= 1'b0;
+        tb_s_axi_wvalid <= 1'b0;
+      end
+      if (!tb_s_axi_arvalid && !tb_s_axi_awvalid) break;
+    end
+    axi_ready_pct = 100;
+    cycles(20);
+    check_registers("back-to-back");
+
     $display("axi: random response backpressure");
     axi_ready_pct = 40;
     for (int k = 0; k < 40; k++) begin
