@@ -12,7 +12,7 @@ help:
 	@echo "make test        checks run on every landing (bench, mutants, flow to placement, early sign-off, floorplan)"
 	@echo "make bench       sign-off lock, design and bench checks"
 	@echo "make synth | floorplan | place    flow stages"
-	@echo "make signoff     full rebuild and sign-off"
+	@echo "make signoff     full rebuild to GDS, sign-off and the project's checks of the final layout"
 
 -include flow/flow.mk
 
@@ -36,6 +36,16 @@ fourstate:
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(FLOW_STAGE_DIR)/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Full rebuild to GDS, sign-off and the project's own checks of the final layout
+signoff: gds final
+	@failed=0; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/prec_slice || failed=1; \
+	for check in clock-report scan-shift pin-order flow-check bus-plan fourstate; do \
+	  echo "make signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Checks run on every landing
 test: function fourstate place flow-check early

@@ -1,0 +1,602 @@
+# Long-bus check
+
+set flow_dir [file join [file dirname [info script]] .. flow]
+source $flow_dir/settings.tcl
+source $flow_dir/netlist.tcl
+
+set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/flow/lanes1"}]
+set input [expr {[info exists ::env(BUS_PLAN_DB)] ? $::env(BUS_PLAN_DB) : "$stage_dir/6_final.odb"}]
+set allow_unrouted [expr {[info exists ::env(BUS_PLAN_UNROUTED)] && $::env(BUS_PLAN_UNROUTED) eq "allow"}]
+set layer_share 0.70
+
+set failures 0
+proc item {ok text} {
+  global failures
+  if {$ok} {
+    puts "  ok    $text"
+  } else {
+    puts "  FAIL  $text"
+    incr failures
+  }
+}
+
+proc finish {} {
+  global failures
+  if {$failures} {
+    puts "bus_plan: FAIL"
+    exit 1
+  }
+  puts "bus_plan: PASS"
+  exit 0
+}
+
+# Read the database
+puts "bus_plan: reading $input"
+if {![file exists $input]} {
+  item 0 "database $input is missing"
+  finish
+}
+if {[catch {read_db $input} message]} {
+  item 0 "database $input cannot be read: $message"
+  finish
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_y1 [expr {[$core yMin] / double($dbu)}]
+set core_h [expr {[$core dy] / double($dbu)}]
+
+# Netlist queries
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc port {name} {
+  return [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+}
+
+proc sequential {inst} {
+  return [expr {[is_flop $inst] || [regexp {^(ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]}]
+}
+
+proc pass_cell {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc inverting {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
+}
+
+proc flop_output {flop} {
+  set iterm [$flop findITerm QN]
+  if {$iterm eq "NULL"} {
+    return [list [[$flop findITerm Q] getNet] 0]
+  }
+  return [list [$iterm getNet] 1]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc span {insts axis} {
+  set values [lmap inst $insts {lindex [centre $inst] $axis}]
+  if {![llength $values]} {
+    return "none"
+  }
+  return [format "%.1f to %.1f um" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Follow a net forward to the flops, clock gates, macros and ports that it reaches
+# Scan inputs and the scan_out buffers are left out, so a chain does not count as a path. With pass_only set, any cell other than a
+# buffer or inverter ends the trace and is listed as logic. Each endpoint carries the parity of the path to it.
+proc fanout {start {pass_only 0}} {
+  global scan_nets
+  set result [dict create flops {} gates {} macros {} ports {} logic {} nets {}]
+  set queue [list [list $start 0]]
+  set seen [dict create]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] net parity
+    if {$net eq "NULL" || [dict exists $seen [$net getId]] || [dict exists $scan_nets [$net getId]]} continue
+    dict set seen [$net getId] 1
+    if {[dict size $seen] > 20000} {
+      error "the fanout of [plain [$start getName]] exceeds 20000 nets"
+    }
+    dict lappend result nets $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        dict lappend result ports [list $bterm $parity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock]} {
+        dict lappend result macros [list $inst $pin]
+      } elseif {[sequential $inst]} {
+        if {$pin eq "D"} {
+          dict lappend result flops [list $inst $parity]
+        }
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        if {$pin eq "ENA"} {
+          dict lappend result gates [list $inst $parity]
+        }
+      } else {
+        set outputs [lmap output [$inst getITerms] {expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? [$output getNet] : [continue]}}]
+        # Skip loads without an output, such as antenna diodes
+        if {![llength $outputs]} continue
+        if {![pass_cell $inst]} {
+          dict lappend result logic $inst
+          if {$pass_only} continue
+        }
+        foreach output $outputs {
+          lappend queue [list $output [expr {$parity ^ [inverting $inst]}]]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# The flops behind a clock gate, through any clock buffers
+proc gated_flops {gate} {
+  set flops {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  for {set index 0} {$index < [llength $queue] && $index < 1000} {incr index} {
+    if {[lindex $queue $index] eq "NULL"} continue
+    foreach iterm [[lindex $queue $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[sequential $inst]} {
+        lappend flops $inst
+      } elseif {[pass_cell $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $flops
+}
+
+# The registers that a fanout loads, through the clock gates it enables
+proc loaded {cone} {
+  set flops [lmap entry [dict get $cone flops] {lindex $entry 0}]
+  foreach entry [dict get $cone gates] {
+    lappend flops {*}[gated_flops [lindex $entry 0]]
+  }
+  return $flops
+}
+
+# Follow a net back through buffers and inverters to what drives it
+proc driver {net} {
+  set nets {}
+  set parity 0
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    lappend nets $net
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} {
+      set kind [expr {[llength [$net getBTerms]] ? "port" : "none"}]
+      return [list $kind NULL $parity $nets]
+    }
+    set inst [$source getInst]
+    if {[sequential $inst]} {
+      set parity [expr {$parity ^ ([[$source getMTerm] getName] eq "QN")}]
+      return [list flop $inst $parity $nets]
+    }
+    if {![pass_cell $inst]} {
+      return [list logic $inst $parity $nets]
+    }
+    set parity [expr {$parity ^ [inverting $inst]}]
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none NULL $parity $nets]
+}
+
+# Follow a net back through any logic to the flops that launch it
+proc fanin {start} {
+  set flops {}
+  set queue [list $start]
+  set seen [dict create]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]] || [dict size $seen] > 20000} continue
+    dict set seen [$net getId] 1
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} continue
+    set inst [$source getInst]
+    if {[sequential $inst] || [[$inst getMaster] isBlock]} {
+      lappend flops $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return $flops
+}
+
+# Set aside the buffered nets from the chain ends to scan_out
+set scan_nets [dict create]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    foreach net [lrange [lindex [driver [$bterm getNet]] 3] 0 end-1] {
+      dict set scan_nets [$net getId] 1
+    }
+  }
+}
+
+# Ports of one bus, by bit
+proc bus_ports {name} {
+  set bits [dict create]
+  foreach bterm [$::block getBTerms] {
+    if {[regexp "^[string map {[ \\[ ] \\]} $name](\\\[(\\d+)\\\])?$" [plain [$bterm getName]] -> - bit]} {
+      dict set bits [expr {$bit eq "" ? 0 : $bit}] $bterm
+    }
+  }
+  return [lmap bit [lsort -integer [dict keys $bits]] {dict get $bits $bit}]
+}
+
+proc contiguous {bterms width} {
+  set bits [lmap bterm $bterms {regexp -inline {\d+(?=\]$)} [plain [$bterm getName]]}]
+  set expected {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend expected $bit
+  }
+  return [expr {[llength $bterms] == $width && [lsort -integer $bits] eq $expected}]
+}
+
+# Wire length by layer over a set of nets
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+set routed [expr {$routed_nets > 0}]
+set top_signal [lindex $signal_layers end]
+set top_level [[[ord::get_db_tech] findLayer $top_signal] getRoutingLevel]
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+proc layer_lengths {nets} {
+  global path_itr wire_path path_shape
+  set lengths [dict create]
+  set high {}
+  set open 0
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr open
+      continue
+    }
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $wire_path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$shape getTechLayer]
+          dict incr lengths [$layer getName] [$shape getLength]
+        }
+        if {[$layer getRoutingLevel] > $::top_level} {
+          lappend high [plain [$net getName]]
+        }
+      }
+    }
+  }
+  return [list $lengths [lsort -unique $high] $open]
+}
+
+proc check_layers {bus nets layers} {
+  global routed layer_share dbu top_signal
+  if {!$routed} {
+    puts "  --    $bus layers not checked, the database has no routed wires"
+    return
+  }
+  lassign [layer_lengths $nets] lengths high open
+  set total 0
+  set planned 0
+  dict for {layer length} $lengths {
+    incr total $length
+    if {$layer in $layers} {
+      incr planned $length
+    }
+  }
+  set share [expr {$total ? double($planned) / $total : 0.0}]
+  set split [join [lmap layer [lsort -dictionary [dict keys $lengths]] {format "%s %.0f" $layer [expr {[dict get $lengths $layer] / double($dbu)}]}] ", "]
+  item [expr {$open == 0}] "$bus: [llength [lsort -unique $nets]] nets, $open without a routed wire"
+  item [expr {$share >= $layer_share}] [format "%s: %.0f%% of %.0f um on %s, at least %.0f%% planned (%s)" \
+    $bus [expr {100 * $share}] [expr {$total / double($dbu)}] [join $layers /] [expr {100 * $layer_share}] $split]
+  item [expr {[llength $high] == 0}] "$bus: [llength $high] nets with wires above $top_signal [lrange $high 0 2]"
+}
+
+# Check one port bus that a register closes at the unit's edge
+# Every input bit must reach flops or clock gates only, some of them in the unit, and every output bit must come
+# straight from one of the unit's flops through buffers and inverters.
+proc check_port_bus {bus patterns width unit layers} {
+  global block
+  puts "$bus"
+  set bterms {}
+  foreach pattern $patterns {
+    lappend bterms {*}[bus_ports $pattern]
+  }
+  item [expr {[llength $bterms] == $width}] "$bus: [llength $bterms] pins ([join $patterns {, }]), $width planned"
+
+  set bad {}
+  set registers {}
+  set at_pins {}
+  set nets {}
+  set reached [dict create]
+  foreach bterm $bterms {
+    set name [plain [$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set cone [fanout [$bterm getNet]]
+      set flops [loaded $cone]
+      set own [lmap flop $flops {expr {[regexp $unit [plain [$flop getName]]] ? $flop : [continue]}}]
+      if {[llength [dict get $cone ports]] || [llength [dict get $cone macros]] || ![llength $own]} {
+        lappend bad "$name reaches [llength [dict get $cone ports]] ports, [llength [dict get $cone macros]] macro pins, [llength $own] unit registers"
+      }
+      foreach flop $flops {
+        dict set reached [regsub {[[$].*$} [lindex [split [plain [$flop getName]] .] 0] ""] 1
+      }
+      lappend registers {*}$own
+      set direct [fanout [$bterm getNet] 1]
+      lappend nets {*}[dict get $direct nets]
+      lappend at_pins {*}[loaded $direct]
+    } else {
+      lassign [driver [$bterm getNet]] kind inst parity path
+      if {$kind ne "flop" || ![regexp $unit [plain [$inst getName]]] || $parity} {
+        lappend bad "$name is driven by $kind [expr {$inst eq "NULL" ? "" : [plain [$inst getName]]}]"
+      } else {
+        lappend registers $inst
+        lappend at_pins $inst
+      }
+      lappend nets {*}$path
+    }
+  }
+  set registers [lsort -unique $registers]
+  item [expr {[llength $bad] == 0}] \
+    "$bus: one register stage on every bit, [llength $registers] registers matching $unit, [llength $bad] bits otherwise [lrange $bad 0 1]"
+  puts "        $bus: [llength [lsort -unique $at_pins]] registers wired straight to the pins, at x [span $at_pins 0], y [span $at_pins 1]"
+  puts "        $bus: input cones end in [join [lsort [dict keys $reached]] {, }]"
+  item [expr {[llength $bad] == 0}] "$bus: [expr {[llength $bad] ? "not " : ""}]1 cycle from pin to register, 1 planned"
+  check_layers $bus $nets $layers
+}
+
+if {[catch {
+  puts "bus_plan: [expr {$routed ? "$routed_nets routed nets" : "no routed wires"}] in [$block getName]"
+
+  # Return link
+  puts "return link"
+  set rtn_width 320
+  set rtn_in [bus_ports rtn_in]
+  set rtn_out [bus_ports rtn_out]
+  item [expr {[contiguous $rtn_in $rtn_width] && [contiguous $rtn_out $rtn_width]}] \
+    "return link: [llength $rtn_in] rtn_in and [llength $rtn_out] rtn_out pins, $rtn_width each planned"
+
+  set stages_seen [dict create]
+  set bad {}
+  set inverted {}
+  set misnamed {}
+  set stations [dict create 1 {} 2 {}]
+  set nets {}
+  for {set bit 0} {$bit < $rtn_width} {incr bit} {
+    set bterm [port "rtn_in\[$bit\]"]
+    if {$bterm eq "NULL"} {
+      lappend bad "rtn_in\[$bit\] missing"
+      continue
+    }
+    set net [$bterm getNet]
+    set parity 0
+    set stages {}
+    set ending ""
+    while {1} {
+      set cone [fanout $net 1]
+      lappend nets {*}[dict get $cone nets]
+      set flops [dict get $cone flops]
+      set ports [dict get $cone ports]
+      if {[llength [dict get $cone logic]] || [llength [dict get $cone macros]] || [llength [dict get $cone gates]]} {
+        set ending "logic"
+        break
+      }
+      if {[llength $flops] == 1 && [llength $ports] == 0 && [llength $stages] < 4} {
+        lassign [lindex $flops 0] flop step
+        lappend stages $flop
+        lassign [flop_output $flop] net inverts
+        set parity [expr {$parity ^ $step ^ $inverts}]
+        continue
+      }
+      if {[llength $flops] == 0 && [llength $ports] == 1} {
+        lassign [lindex $ports 0] out step
+        set parity [expr {$parity ^ $step}]
+        set ending [plain [$out getName]]
+      } else {
+        set ending "[llength $flops] flops and [llength $ports] ports"
+      }
+      break
+    }
+    dict incr stages_seen [llength $stages]
+    if {$ending ne "rtn_out\[$bit\]" || [llength $stages] != 2} {
+      lappend bad "rtn_in\[$bit\] reaches $ending after [llength $stages] flops"
+      continue
+    }
+    if {$parity} {
+      lappend inverted $bit
+    }
+    lassign $stages first second
+    if {![regexp "stn1_q\\\[$bit\\\]" [plain [$first getName]]] || ![regexp "(stn2_q|rtn_out)\\\[$bit\\\]" [plain [$second getName]]]} {
+      lappend misnamed $bit
+    }
+    dict lappend stations 1 [list $bit $first]
+    dict lappend stations 2 [list $bit $second]
+  }
+  set counts [join [lmap stages [lsort -integer [dict keys $stages_seen]] {format "%d bits with %d" [dict get $stages_seen $stages] $stages}] ", "]
+  item [expr {[llength $bad] == 0}] "return link: rtn_in\[i\] to rtn_out\[i\] through flop stations ($counts), 2 planned [lrange $bad 0 2]"
+  item [expr {[llength $inverted] == 0}] "return link: [llength $inverted] bits inverted end to end [lrange $inverted 0 4]"
+  item [expr {[llength $misnamed] == 0}] "return link: [llength $misnamed] bits whose stations are not u_rtn stn1_q\[i\] then stn2_q\[i\] [lrange $misnamed 0 4]"
+
+  foreach station {1 2} fraction {0.75 0.25} {
+    set flops [dict get $stations $station]
+    if {![llength $flops]} {
+      item 0 "return link: station $station has no flops"
+      continue
+    }
+    set outside 0
+    set rows [dict create]
+    set ys {}
+    foreach entry $flops {
+      lassign $entry bit flop
+      set box [$flop getBBox]
+      if {[$box xMin] / double($dbu) < [lindex $corridor 0] || [$box xMax] / double($dbu) > [lindex $corridor 1]} {
+        incr outside
+      }
+      dict lappend rows [$box yMin] [list $bit [$box xMin]]
+      lappend ys [expr {[$box yMin] / double($dbu)}]
+    }
+    set disorder 0
+    dict for {y row} $rows {
+      set last -1
+      foreach slot [lsort -integer -index 0 $row] {
+        if {[lindex $slot 1] <= $last} {
+          incr disorder
+        }
+        set last [lindex $slot 1]
+      }
+    }
+    set height [expr {(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - $core_y1) / $core_h}]
+    item [expr {$outside == 0 && $disorder == 0 && abs($height - $fraction) < 0.05 && [llength $flops] == $rtn_width}] \
+      [format "return link: station %d, %d flops in %d rows centred at %.0f%% of the core height (%.0f%% planned), %d outside x %.0f to %.0f um, %d out of bit order" \
+        $station [llength $flops] [dict size $rows] [expr {100 * $height}] [expr {100 * $fraction}] $outside {*}$corridor $disorder]
+  }
+  item [expr {[dict keys $stages_seen] eq "2"}] "return link: [join [lsort -integer [dict keys $stages_seen]] /] cycles from rtn_in to rtn_out, exactly 2 planned"
+  check_layers "return link" $nets $rtn_layers
+
+  # Symbols in
+  check_port_bus "symbols in" {sym_in_data sym_in_valid sym_in_ready} 42 {^(u_sbuf\.|sym_in_ready\$)} {M4 M6}
+
+  # Crossbar to the lanes
+  puts "crossbar to lanes"
+  set lane_signals {start 1 set 1 zero 1 sof 1 eof 1 sym_valid 1 group 4 sym 24}
+  set lane_width 34
+  set lanes [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_flop $inst] && [regexp {^g_lane\[(\d+)\]\.u_lane\.(?:u_ctrl\.)?([a-z_]+)(?:\[(\d+)\])?\$} [plain [$inst getName]] -> lane signal bit]} {
+      if {[dict exists $lane_signals $signal] && ($bit eq "" ? 0 : $bit) < [dict get $lane_signals $signal]} {
+        dict lappend lanes $lane [list $signal $bit $inst]
+      }
+    }
+  }
+  set lane_count [dict size $lanes]
+  set planned_lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : $lane_count}]
+  item [expr {$lane_count == $planned_lanes && $lane_count > 0}] "crossbar to lanes: $lane_count lanes found, $planned_lanes built"
+  set nets {}
+  foreach lane [lsort -integer [dict keys $lanes]] {
+    set launch [dict get $lanes $lane]
+    set names [lsort -unique [lmap entry $launch {join [lrange $entry 0 1] .}]]
+    item [expr {[llength $launch] == $lane_width && [llength $names] == $lane_width}] \
+      "crossbar to lane $lane: [llength $launch] launch registers (start, set, zero, sof, eof, sym_valid, group 4, sym 24), $lane_width planned"
+    set bad {}
+    set capture {}
+    set fed 0
+    foreach entry $launch {
+      set flop [lindex $entry 2]
+      set sources [fanin [[$flop findITerm D] getNet]]
+      if {[llength [lmap source $sources {expr {[regexp {^u_(xbar|sbuf|bank|out)\.} [plain [$source getName]]] ? 1 : [continue]}}]]} {
+        incr fed
+      }
+      set cone [fanout [lindex [flop_output $flop] 0]]
+      set own [lmap end [loaded $cone] {expr {[regexp "^g_lane\\\[$lane\\\]\\.u_lane\\." [plain [$end getName]]] ? $end : [continue]}}]
+      if {[llength [dict get $cone ports]] || [llength [dict get $cone macros]] || ![llength $own]} {
+        lappend bad [plain [$flop getName]]
+      }
+      lappend capture {*}$own
+      lappend nets {*}[dict get [fanout [lindex [flop_output $flop] 0] 1] nets]
+    }
+    set capture [lsort -unique $capture]
+    set registers [lmap entry $launch {lindex $entry 2}]
+    item [expr {$fed == [llength $launch]}] "crossbar to lane $lane: $fed of [llength $launch] launch registers loaded from the crossbar's sources (u_sbuf, u_xbar, u_bank, u_out)"
+    item [expr {[llength $bad] == 0}] \
+      "crossbar to lane $lane: register at each end, [llength $capture] lane registers captured, [llength $bad] launch registers reaching a port or macro pin [lrange $bad 0 1]"
+    puts "        launch registers at x [span $registers 0], lane registers at x [span $capture 0]"
+    item [expr {[llength $bad] == 0}] "crossbar to lane $lane: [expr {[llength $bad] ? "not " : ""}]1 cycle from launch to capture, 1 planned"
+  }
+  check_layers "crossbar to lanes" $nets {M4 M6}
+
+  # Coefficient writes
+  puts "coefficient writes"
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [regexp {^u_bank\.g_bank\[(\d+)\]} [plain [$inst getName]] -> index]} {
+      lappend banks [list $index $inst]
+    }
+  }
+  set banks [lsort -integer -index 0 $banks]
+  item [expr {[llength $banks] == 8}] "coefficient writes: [llength $banks] banks, 8 planned"
+  set fields {wdata_in 64 bank_wr_data waddr_in 7 bank_wr_addr wen_in 1 wen}
+  set drivers [dict create]
+  set bad {}
+  foreach entry $banks {
+    lassign $entry index bank
+    foreach {pin width register} $fields {
+      for {set bit 0} {$bit < $width} {incr bit} {
+        set name [expr {$width == 1 ? $pin : "$pin\[$bit\]"}]
+        set iterm [$bank findITerm $name]
+        lassign [driver [$iterm getNet]] kind inst parity
+        set expected [expr {$register eq "wen" ? "u_bank.g_bank\\\[$index\\\].u_rf.wen\\$" : "^$register\\\[$bit\\\]\\$"}]
+        if {$kind ne "flop" || $parity || ![regexp $expected [plain [$inst getName]]]} {
+          lappend bad "bank $index $name from $kind"
+          continue
+        }
+        dict set drivers [expr {$register eq "wen" ? "wen.$index" : "$register.$bit"}] [$inst getName] 1
+      }
+    }
+  }
+  set sizes [dict create]
+  set one_each 1
+  set registers {}
+  dict for {signal flops} $drivers {
+    dict incr sizes [lindex [split $signal .] 0]
+    if {[dict size $flops] != 1} {
+      set one_each 0
+    }
+    lappend registers [$block findInst [lindex [dict keys $flops] 0]]
+  }
+  set width [dict size $drivers]
+  item [expr {$width == 79 && $one_each && [dict get $sizes bank_wr_data] == 64 && [dict get $sizes bank_wr_addr] == 7 && [dict get $sizes wen] == 8}] \
+    "coefficient writes: $width registers ($sizes), 64 data, 7 address and 8 enables planned, [expr {$one_each ? "one" : "not one"}] register a signal"
+  item [expr {[llength $bad] == 0}] "coefficient writes: [llength $bad] bank pins not driven straight from an engine register [lrange $bad 0 2]"
+  puts "        engine write registers at x [span $registers 0], y [span $registers 1]"
+  item [expr {[llength $bad] == 0}] "coefficient writes: [expr {[llength $bad] ? "not " : ""}]1 cycle from register to bank, 1 planned"
+  set nets {}
+  foreach flop $registers {
+    lappend nets {*}[dict get [fanout [lindex [flop_output $flop] 0] 1] nets]
+  }
+  check_layers "coefficient writes" $nets {M4 M5 M6}
+
+  # Channel in
+  check_port_bus "channel in" {chan_in_data chan_in_valid chan_in_last chan_in_ready} 67 {^(u_ingest\.|chan_in_ready\$)} {M5 M7}
+
+  # Precoded out
+  check_port_bus "precoded out" {prec_out_data prec_out_valid prec_out_ready} 38 {^(u_out\.|prec_out_(data\[\d+\]|valid)\$)} {M4 M6}
+} message]} {
+  puts $::errorInfo
+  item 0 "check stopped: $message"
+}
+
+if {!$routed} {
+  if {$allow_unrouted} {
+    puts "bus_plan: layers not checked, $input has no routed wires"
+  } else {
+    item 0 "layers not checked, $input has no routed wires (set BUS_PLAN_UNROUTED=allow to check a placed database)"
+  }
+}
+finish
