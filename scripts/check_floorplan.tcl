@@ -314,10 +314,17 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName] }
+  $path_itr begin [$net getWire]
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName] }
+    }
   }
 }
 item [expr {$top_signal eq "M7" && [llength $high] == 0}] "signals on M1 to $top_signal only, [llength $high] above"
