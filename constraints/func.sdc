@@ -68,6 +68,12 @@ set_port_budget rtn_* $core_arrival 450
 # AXI4-Lite slave
 set_port_budget s_axi_* $axi_arrival 900
 
+# Scan ports
+# Idle in this mode, but each still starts or ends a timed path, so they get the precoded output's budget.
+set_port_budget {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} $core_arrival 500
+set_port_budget {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} $core_arrival 500
+set_port_budget {scan_in[7] scan_out[7]} $axi_arrival 500
+
 # Reset inputs
 # core_rst_n is asynchronous and feeds only its synchronizer. Bound the path to the first stage.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_rst.*/D]

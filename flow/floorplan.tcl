@@ -99,7 +99,16 @@ if {$core_height < 4 * $stream_height + 12.0} {
   error "floorplan: core height $core_height um leaves no room between the stream buffer pairs"
 }
 set stream_east_x [snap [expr {$stream_zone_width - $stream_width}] $site_width]
-set stream_rows [list 0.0 $stream_height [expr {$core_height - 2 * $stream_height}] [expr {$core_height - $stream_height}]]
+# Keep every macro's M4 pins on the M4 tracks. A 28 um macro cannot be on the track grid and flush with the
+# north edge at once, so the north pair sits up to one track below it.
+proc on_track {y direction} {
+  global core_margin m4_pitch
+  set tracks [expr {($core_margin + $y) / $m4_pitch}]
+  set tracks [expr {$direction eq "up" ? ceil($tracks - 1e-6) : floor($tracks + 1e-6)}]
+  return [expr {$tracks * $m4_pitch - $core_margin}]
+}
+set stream_north [on_track [expr {$core_height - $stream_height}] down]
+set stream_rows [list 0.0 [on_track $stream_height up] [on_track [expr {$stream_north - $stream_height}] down] $stream_north]
 foreach inst [lrange $stream_buffers 0 3] y $stream_rows {
   place_macro $inst 0.0 $y MY
 }
@@ -143,7 +152,10 @@ set origin_y [to_dbu $core_margin]
 set corridor_x1 [expr {$origin_x + int(ceil(double([to_dbu [lindex $corridor 0]] - $origin_x) / $site_dbu)) * $site_dbu}]
 set corridor_x2 [expr {$origin_x + int(floor(double([to_dbu [lindex $corridor 1]] - $origin_x) / $site_dbu)) * $site_dbu}]
 set flop_width [[[ord::get_db] findMaster $scan_flop] getWidth]
-set buffer_width [[[ord::get_db] findMaster [lindex $pass_buffer 0]] getWidth]
+set buffer_width 0
+foreach master [concat [list [lindex $pass_buffer 0]] $station_input_delay] {
+  incr buffer_width [[[ord::get_db] findMaster $master] getWidth]
+}
 set station_inverter [[ord::get_db] findMaster $station_inverter_cell]
 set stations {}
 foreach port {rtn_in rtn_out} fraction {0.75 0.25} lead [list $buffer_width 0] {
@@ -252,19 +264,29 @@ proc station_cells {flop} {
 
 # Buffer a return-link input at its station
 # Placement leaves the frozen stations alone, so the port buffer is added here.
+# Station 1's clock arrives well after the mean arrival that the port budget counts from, so delay cells follow
+# the buffer to meet hold with the minimum input delay of 0.
 proc port_buffer {bterm} {
-  global block pass_buffer
+  global block pass_buffer station_input_delay
   set name [string map {\\ "" [ _ ] ""} [$bterm getName]]
   set port_net [$bterm getNet]
-  set net [odb::dbNet_create $block ${name}_buffered]
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
+  set loads [$port_net getITerms]
+  set cells {}
+  set driven $port_net
+  foreach master [concat [list [lindex $pass_buffer 0]] $station_input_delay] {
+    set suffix [expr {[llength $cells] ? "delay[llength $cells]" : "buffer"}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_${suffix}]
+    set net [odb::dbNet_create $block ${name}_${suffix}_out]
+    [$inst findITerm [lindex $pass_buffer 1]] connect $driven
+    [$inst findITerm [lindex $pass_buffer 2]] connect $net
+    lappend cells $inst
+    set driven $net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pass_buffer 0]] ${name}_buffer]
-  [$buffer findITerm [lindex $pass_buffer 1]] connect $port_net
-  [$buffer findITerm [lindex $pass_buffer 2]] connect $net
-  return $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  return $cells
 }
 
 set rows_by_y [dict create]
@@ -291,7 +313,7 @@ foreach station $stations {
     set bterm [$block findBTerm "$port\\\[$bit\\\]"]
     set cells [station_cells [station_flop $bterm]]
     if {$lead} {
-      set cells [concat [list [port_buffer $bterm]] $cells]
+      set cells [concat [port_buffer $bterm] $cells]
     }
     foreach inst $cells {
       $inst setOrient [dict get $rows_by_y $y]

@@ -4,20 +4,26 @@ LANES ?= 1
 FLOW_DIR ?= build/flow
 FLOW_RTL_DIR ?= rtl
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_THREADS ?= 4
 
 FLOW_STAGE_DIR := $(FLOW_DIR)/lanes$(LANES)
 FLOW_RTL := $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/netlist.tcl
-FLOW_ENV := LANES=$(LANES) STAGE_DIR=$(FLOW_STAGE_DIR) FUNC_SDC=$(FLOW_SDC) RTL_FILES="$(FLOW_RTL)"
+FLOW_ENV := LANES=$(LANES) STAGE_DIR=$(FLOW_STAGE_DIR) FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=$(FLOW_SHIFT_SDC) RTL_FILES="$(FLOW_RTL)"
 OPENROAD_RUN := openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan scan place flow-check flow-clean
+.PHONY: synth floorplan scan place cts groute route gds final clock-report scan-shift pin-order bus-plan flow-check flow-clean
 
 synth: $(FLOW_STAGE_DIR)/prec_slice.v
 floorplan: $(FLOW_STAGE_DIR)/2_floorplan.odb
 scan: $(FLOW_STAGE_DIR)/3_scan.odb
 place: $(FLOW_STAGE_DIR)/4_place.odb
+cts: $(FLOW_STAGE_DIR)/5_cts.odb
+groute: $(FLOW_STAGE_DIR)/5_groute.odb
+route: $(FLOW_STAGE_DIR)/6_final.odb
+gds: $(FLOW_STAGE_DIR)/6_final.gds
+final: $(FLOW_STAGE_DIR)/reports/final_summary.txt
 
 $(FLOW_STAGE_DIR)/prec_slice.v: $(FLOW_RTL) flow/synth.tcl flow/settings.tcl
 	@mkdir -p $(FLOW_STAGE_DIR)
@@ -34,11 +40,57 @@ $(FLOW_STAGE_DIR)/3_scan.odb: $(FLOW_STAGE_DIR)/2_floorplan.odb flow/scan.tcl $(
 	$(FLOW_ENV) /usr/bin/time -f "scan: %e s" $(OPENROAD_RUN) flow/scan.tcl > $(FLOW_STAGE_DIR)/scan.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/scan.log; exit 1)
 	@grep -E "^scan:" $(FLOW_STAGE_DIR)/scan.log
 
-$(FLOW_STAGE_DIR)/4_place.odb: $(FLOW_STAGE_DIR)/3_scan.odb flow/place.tcl flow/image.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_STAGE_DIR)/4_place.odb: $(FLOW_STAGE_DIR)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/sdc_check.tcl flow/image.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 	$(FLOW_ENV) /usr/bin/time -f "place: %e s" $(OPENROAD_RUN) flow/place.tcl > $(FLOW_STAGE_DIR)/place.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/place.log | tail -20; exit 1)
-	@grep -E "^place:|^worst slack|^tns|^Design area" $(FLOW_STAGE_DIR)/place.log
+	@grep -E "^place:|^stitch:|^worst slack|^tns|^Design area" $(FLOW_STAGE_DIR)/place.log
+	$(FLOW_ENV) MODE_SDC=$(FLOW_SHIFT_SDC) openroad -exit -no_init flow/sdc_check.tcl > $(FLOW_STAGE_DIR)/sdc_check.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/sdc_check.log; exit 1)
+	@grep -E "^sdc_check:" $(FLOW_STAGE_DIR)/sdc_check.log
 	$(FLOW_ENV) openroad -exit -no_init flow/image.tcl > $(FLOW_STAGE_DIR)/image.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/image.log; exit 1)
 	@grep -E "^image:" $(FLOW_STAGE_DIR)/image.log
+
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
+FLOW_GDS := $(foreach tag,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+$(FLOW_STAGE_DIR)/5_1_cts.odb: $(FLOW_STAGE_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(FLOW_ENV) /usr/bin/time -f "cts: %e s" $(OPENROAD_RUN) flow/cts.tcl > $(FLOW_STAGE_DIR)/cts.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/cts.log | tail -20; exit 1)
+	@grep -E "^cts" $(FLOW_STAGE_DIR)/cts.log | grep -v " um away$$"
+
+$(FLOW_STAGE_DIR)/5_cts.odb: $(FLOW_STAGE_DIR)/5_1_cts.odb flow/cts_repair.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(FLOW_ENV) /usr/bin/time -f "cts_repair: %e s" $(OPENROAD_RUN) flow/cts_repair.tcl > $(FLOW_STAGE_DIR)/cts_repair.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/cts_repair.log | tail -20; exit 1)
+	@grep -E "^cts" $(FLOW_STAGE_DIR)/cts_repair.log
+
+$(FLOW_STAGE_DIR)/5_groute.odb: $(FLOW_STAGE_DIR)/5_cts.odb flow/groute.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(FLOW_ENV) /usr/bin/time -f "groute: %e s" $(OPENROAD_RUN) flow/groute.tcl > $(FLOW_STAGE_DIR)/groute.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/groute.log | tail -20; exit 1)
+	@grep -E "^groute:" $(FLOW_STAGE_DIR)/groute.log
+
+$(FLOW_STAGE_DIR)/6_final.odb: $(FLOW_STAGE_DIR)/5_groute.odb flow/droute.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(FLOW_ENV) /usr/bin/time -f "droute: %e s" $(OPENROAD_RUN) flow/droute.tcl > $(FLOW_STAGE_DIR)/droute.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/droute.log | tail -20; exit 1)
+	@grep -E "^droute:" $(FLOW_STAGE_DIR)/droute.log
+
+$(FLOW_STAGE_DIR)/6_final.gds: $(FLOW_STAGE_DIR)/6_final.odb flow/gds.py
+	/usr/bin/time -f "gds: %e s" klayout -b -zz -r flow/gds.py -rd def_file=$(FLOW_STAGE_DIR)/6_final.def -rd gds_out=$@ \
+	  -rd png_out=$(FLOW_STAGE_DIR)/reports/6_final.png -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files=$(subst $(space),$(comma),$(FLOW_LEFS)) -rd gds_files=$(subst $(space),$(comma),$(FLOW_GDS)) \
+	  > $(FLOW_STAGE_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/gds.log; rm -f $@; exit 1)
+	@grep -E "^gds:" $(FLOW_STAGE_DIR)/gds.log
+
+$(FLOW_STAGE_DIR)/reports/final_summary.txt: $(FLOW_STAGE_DIR)/6_final.odb flow/final.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(FLOW_ENV) /usr/bin/time -f "final: %e s" $(OPENROAD_RUN) flow/final.tcl > $(FLOW_STAGE_DIR)/final.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/final.log | tail -20; exit 1)
+	@grep -E "^final:" $(FLOW_STAGE_DIR)/final.log
+
+clock-report: $(FLOW_STAGE_DIR)/reports/final_summary.txt
+	$(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_THREADS) scripts/clock_report.tcl
+
+scan-shift: $(FLOW_STAGE_DIR)/6_final.odb
+	$(FLOW_ENV) python3 scripts/scan_shift.py
+
+pin-order: $(FLOW_STAGE_DIR)/6_final.odb
+	$(FLOW_ENV) openroad -exit -no_init scripts/pin_order.tcl
 
 flow-check:
 	$(FLOW_ENV) openroad -exit -no_init scripts/check_floorplan.tcl
@@ -46,3 +98,6 @@ flow-check:
 
 flow-clean:
 	rm -rf $(FLOW_STAGE_DIR)
+
+bus-plan: $(FLOW_STAGE_DIR)/6_final.odb
+	$(FLOW_ENV) openroad -exit -no_init scripts/bus_plan.tcl

@@ -47,7 +47,9 @@ set pass_buffer {BUFx2_ASAP7_75t_R A Y}
 # Floorplan
 set target_utilization 0.46
 set aspect_ratio 1.5
-set core_margin 1.08
+# Core edges on both the row grid (0.27 um) and the M4 track grid (0.048 um)
+set core_margin 2.16
+set m4_pitch 0.048
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
@@ -58,6 +60,7 @@ set corridor {55.0 90.0}
 set bank_zone_height 80.0
 set ingest_channel 16.0
 set station_inverter_cell INVx3_ASAP7_75t_R
+set station_input_delay {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

@@ -119,12 +119,13 @@ foreach inst $macros {
   if {[$box xMin] % $grid || [$box yMin] % $grid} { set ok 0 }
   foreach gap [list [expr {[um [$box xMin]] - $core_x1}] [expr {$core_x2 - [um [$box xMax]]}] \
       [expr {[um [$box yMin]] - $core_y1}] [expr {$core_y2 - [um [$box yMax]]}]] {
-    if {$gap < -0.0005 || ($gap > 0.0005 && $gap < $row_height)} { lappend flush "[$inst getName] $gap" }
+    # A macro kept on the M4 tracks may stand up to one track off the edge that it abuts
+    if {$gap < -0.0005 || ($gap > $m4_pitch + 0.0005 && $gap < $row_height)} { lappend flush "[$inst getName] $gap" }
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { set ok 0 }
 }
 item $ok "macros fixed and on the manufacturing grid"
-item [expr {[llength $flush] == 0}] "macros flush with the core edge or clear of it: $flush"
+item [expr {[llength $flush] == 0}] "macros flush with the core edge (within one M4 track) or clear of it: $flush"
 
 # Keep-outs
 puts "keep-outs"
