@@ -214,6 +214,15 @@ foreach port {rtn_in rtn_out} {
       set inst [$iterm getInst]
       if {$inst ne "NULL" && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} { dict set station_cells [$inst getName] 1 }
     }
+
+    # Walk back from the flop's data input through the input buffer and its delay cells
+    set net [[$flop findITerm D] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(HB|BUF)} [[[$driver getInst] getMaster] getName]]} break
+      dict set station_cells [[$driver getInst] getName] 1
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
   }
 }
 set intruders 0
