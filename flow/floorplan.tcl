@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+
+# The outline is frozen with the RTL and never grows
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), utilization %.1f%%" \

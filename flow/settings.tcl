@@ -46,6 +46,8 @@ set pass_buffer {BUFx2_ASAP7_75t_R A Y}
 
 # Floorplan
 set target_utilization 0.46
+# Core outline at RTL freeze, from 46% utilization of the frozen netlist
+set frozen_core {197.694 131.760}
 set aspect_ratio 1.5
 # Core edges on both the row grid (0.27 um) and the M4 track grid (0.048 um)
 set core_margin 2.16

@@ -43,3 +43,14 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Scan ports in functional mode
+# The limits give these ports no budget in func, where they carry no data; this
+# entry holds them to the precoded output's budget so that every endpoint is timed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
