@@ -71,7 +71,7 @@ setundef -zero
 abc -script $abc_script -D $synth_period_ps -constr $abc_constr {*}$liberty_args {*}$dont_use_args
 
 # Clean up ties and pass-through nets
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
 insbuf -buf {*}$pass_buffer
