@@ -361,6 +361,13 @@ The outline is a 3:2 rectangle at 46% utilization, counted as standard cells
 plus macros over the core area of the first placed synthesis. It is fixed at
 RTL freeze and never grows. Macro area is 5,524 um2.
 
+The frozen netlist has 6,432 um2 of standard cells, so the core needs
+(6,432 + 5,524) / 0.46 = 25,990 um2. At 3:2 that is a core of 131.76 um
+(488 rows of 0.27 um) by 197.694 um, 26,048 um2, or 45.9%. A margin of 2.16 um,
+a multiple of both the row height and the 0.048 um M4 track pitch, puts the
+core edges on the rows and the tracks, so the die is 202.014 x 136.080 um
+(27,490 um2).
+
 .. code-block:: text
 
         north: clocks, resets | rtn_in window | chan_in_* | s_axi_*

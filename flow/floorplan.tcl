@@ -315,7 +315,7 @@ foreach station $stations {
       error "floorplan: no slot left for $port bit $bit"
     }
     dict lappend used $y [list $x [expr {$x + $slot_width}]]
-    set bterm [$block findBTerm "$port\\\[$bit\\\]"]
+    set bterm [port_bit $port $bit]
     set cells [station_cells [station_flop $bterm]]
     if {$lead} {
       set cells [concat [port_buffer $bterm] $cells]

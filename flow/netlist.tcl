@@ -59,3 +59,13 @@ proc station_flop {bterm} {
   }
   error "no station flop on [$bterm getName]"
 }
+
+# Find one bit of a port bus, whether the netlist keeps the bus or splits it into escaped names
+proc port_bit {name bit} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "$name\[$bit\]"]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm "$name\\\[$bit\\\]"]
+  }
+  return $bterm
+}

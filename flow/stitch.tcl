@@ -106,8 +106,8 @@ puts $order_file "# chain position clock instance x_um y_um"
 set chain 0
 foreach flops $chains {
   set clock [expr {$chain < $core_chains ? "core_clk" : "axi_clk"}]
-  set scan_in [$block findBTerm "scan_in\\\[$chain\\\]"]
-  set scan_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set scan_in [port_bit scan_in $chain]
+  set scan_out [port_bit scan_out $chain]
   set net [$scan_in getNet]
   set position 0
   set length 0

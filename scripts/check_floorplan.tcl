@@ -189,7 +189,7 @@ foreach port {rtn_in rtn_out} fraction {0.75 0.25} {
   set ys {}
   set xs {}
   for {set bit 0} {$bit < 320} {incr bit} {
-    set flop [station_flop [$block findBTerm "$port\\\[$bit\\\]"]]
+    set flop [station_flop [port_bit $port $bit]]
     set box [$flop getBBox]
     if {[um [$box xMin]] < [lindex $corridor 0] || [um [$box xMax]] > [lindex $corridor 1]} { incr outside }
     lappend ys [um [$box yMin]]
@@ -207,7 +207,7 @@ foreach port {rtn_in rtn_out} fraction {0.75 0.25} {
 set station_cells {}
 foreach port {rtn_in rtn_out} {
   for {set bit 0} {$bit < 320} {incr bit} {
-    set bterm [$block findBTerm "$port\\\[$bit\\\]"]
+    set bterm [port_bit $port $bit]
     set flop [station_flop $bterm]
     dict set station_cells [$flop getName] 1
     foreach iterm [concat [[[$flop findITerm QN] getNet] getITerms] [[$bterm getNet] getITerms]] {
@@ -237,8 +237,7 @@ item [expr {$intruders == 0}] "$intruders other cells in the corridor"
 
 # Pins
 puts "pins"
-proc pin_of {name} {
-  set bterm [$::block findBTerm $name]
+proc pin_of {bterm} {
   if {$bterm eq "NULL"} { return {} }
   set bpin [lindex [$bterm getBPins] 0]
   if {$bpin eq ""} { return {} }
@@ -256,19 +255,19 @@ foreach {pattern side} {sym_in_* west prec_out_* east chan_in_* north s_axi_* no
   set wrong {}
   set names [names_like $pattern]
   foreach name $names {
-    if {[lindex [pin_of $name] 0] ne $side} { lappend wrong $name }
+    if {[lindex [pin_of [$::block findBTerm $name]] 0] ne $side} { lappend wrong $name }
   }
   item [expr {[llength $names] > 0 && [llength $wrong] == 0}] "$pattern on the $side edge ([llength $names] pins, [llength $wrong] elsewhere)"
 }
-set sym_y [lmap name [names_like sym_in_*] {lindex [pin_of $name] 2}]
+set sym_y [lmap name [names_like sym_in_*] {lindex [pin_of [$::block findBTerm $name]] 2}]
 set sym_mid [expr {([tcl::mathfunc::min {*}$sym_y] + [tcl::mathfunc::max {*}$sym_y]) / 2}]
 item [expr {abs($sym_mid - $die_h / 2) < 2.0}] [format "sym_in centred at y %.1f um, mid-height %.1f" $sym_mid [expr {$die_h / 2}]]
 set ok 1
 set last_x -1
 set layers {}
 for {set bit 0} {$bit < 320} {incr bit} {
-  lassign [pin_of "rtn_in\\\[$bit\\\]"] side_in x_in y_in layer_in
-  lassign [pin_of "rtn_out\\\[$bit\\\]"] side_out x_out y_out layer_out
+  lassign [pin_of [port_bit rtn_in $bit]] side_in x_in y_in layer_in
+  lassign [pin_of [port_bit rtn_out $bit]] side_out x_out y_out layer_out
   if {![close_to $x_in $x_out 0.001] || $layer_in ne $layer_out || $x_in <= $last_x} { set ok 0 }
   if {$layer_in ne [lindex $rtn_layers [expr {$bit % 2}]]} { set ok 0 }
   set last_x $x_in

@@ -8,49 +8,66 @@ complex multiply-accumulators at one beam-symbol every two cycles. It is a flat
 ASAP7 block at 1.0 GHz with 18 SRAM macros and a 320-bit return-link bus that
 crosses it. A chip carries four slices.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The block is **not signed off**. The RTL, testbench and flow through placement
-are in place; clock tree, routing and the full sign-off run are open.
+The block is **not signed off**: the full sign-off run ends SIGNOFF OPEN, with
+every miss listed in signoff/pending. **RTL freeze** is declared at commit
+43e5b39's RTL: the routed design has been through sign-off in both modes and
+coverage holds (100% of lines and branches). The outline that 46% utilization
+of the frozen netlist gives is fixed from here on and never grows:
+
+| outline | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| core | 197.694 | 131.760 | 26,048 |
+| die | 202.014 | 136.080 | 27,490 |
 
 ## Targets and results
 
-Figures come from commit 2f53f0f (placement) and 0ee72ae (bench), with LANES = 1.
-Every figure that rests on the abstract SRAM models (fakeram and
+Layout figures come from the first sign-off run on the routed design of
+commit 43e5b39 (runs/first_signoff.rst); bench figures from the same run.
+LANES = 1. Every figure that rests on the abstract SRAM models (fakeram and
 fakeregfile timing, and their power) is an estimate.
 
-| target | requirement | result | run |
+| target | requirement | result | status |
 |---|---|---|---|
-| clock | core_clk 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | placed WNS +2.0 ps, TNS 0 (ideal clocks, before the tree) | runs/placement.rst |
-| hold | SS and FF, 8 ps uncertainty | not run yet | |
-| port budgets | sym_in 400 ps, prec_out 500 ps, chan_in 550 ps, s_axi 900 ps, rtn 450 ps | in the constraints; early sign-off sdc 23 of 23 | runs/early_sdc.rst |
-| throughput | at least 500 beam-symbols per kcycle | 500 | bench `test=workload` |
-| latency | at most 84 cycles | 64 worst vector | bench, all runs |
-| return link | exactly 2 cycles | 2 (min and max) | bench, all runs |
-| size | about 50,000 cells (estimate) | 51,414 cells synthesized | runs/trial_synthesis.rst |
-| outline | 3:2, 46% starting utilization | core 197.694 x 131.760 um, 45.9% at sizing, 49% placed | runs/placement.rst |
-| layers | signals M1 to M7, M8 and M9 supply only | set in the flow, placed design checked; not routed yet | check_floorplan |
-| Vt mix | SLVT at most 25% of cells | 0.2% placed | scripts/vt_mix.tcl |
-| static IR drop | at most 3% per rail | not run yet | |
+| clock | core_clk 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup WNS -21.9 ps at SS (28 endpoints), +149 ps at TT | open |
+| hold | SS and FF, 8 ps uncertainty | WNS -22.8 ps (scan SI paths) | open |
+| clock skew at port registers | within 50 ps of the mean arrival (ASAP7) | 59 ps at SS, 113 of 816 registers over | open |
+| clock-pin slew | 60 ps at TT | 77 ps, 32 of 6,772 pins over | open |
+| slew | Liberty limits | 9 pins at 321.2 ps against 320 ps | open |
+| port budgets | sym_in 400 ps, prec_out 500 ps, chan_in 550 ps, s_axi 900 ps, rtn 450 ps | in the constraints, sdc check passes | closed |
+| throughput | at least 500 beam-symbols per kcycle | 500 | closed |
+| latency | at most 84 cycles | 64 worst vector | closed |
+| return link | exactly 2 cycles | 2 (min and max) | closed |
+| size | about 50,000 cells (estimate) | 51,396 synthesized, 62,699 placed with the tree, repair and fill | closed |
+| outline | 3:2, 46% starting utilization | 197.694 x 131.760 um core, 45.9% at sizing, 52.9% routed | closed |
+| layers | signals M1 to M7, M8 and M9 supply only | routing check passes, no signal above M7 | closed |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, drc and lvs pass | closed |
+| Vt mix | SLVT at most 25% of cells | 0.2% placed | closed |
+| static IR drop | at most 3% per rail | not measured yet (netlist port fix pending a rerun) | open |
+| bus plan | every long bus on its planned layers | return link 27% on M5/M7, others 24% to 48% | open |
 
 ## Status
 
 Closed:
 - Specification (doc/plan.rst), interface specification (doc/interface.rst),
-  design review table (doc/design_review.rst) and integration notes.
+  design review table (doc/design_review.rst), integration notes and the bus
+  plan (doc/bus_plan.rst).
 - Bit-exact reference model (model/) and its vectors (tests/cases/).
-- Full RTL at one lane, every unit and macro at full size.
-- Top-level testbench: 12 runs, all passing under `signoff run --only
-  lock,design,bench`. Coverage and mutants pass their bars (runs/mutants.rst).
-- Constraints for modes func and shift; flow through placement; early
-  sign-off on the placed database; floorplan, Vt-mix and four-state reset
-  checks.
+- Full RTL at one lane, every unit and macro at full size. RTL frozen.
+- Top-level testbench: 12 runs, all passing; coverage 100% of lines and
+  branches; mutants 90% and 100% (runs/mutants.rst).
+- Constraints for modes func and shift; flow from RTL to GDS with scan
+  stitching, clock trees, routing and fill; early sign-off on the placed
+  database; floorplan, Vt-mix, four-state reset, scan shift, clock report and
+  pin-order scripts.
 
-Open:
-- Scan chain stitching, clock tree, routing, GDS and the full sign-off run.
-- Hold at both corners, IR drop, DRC and LVS.
-- Four surviving mutants still want better tests (runs/mutants.rst).
-- Bus plan and pin-order files.
+Open (each in signoff/pending with its figure):
+- Setup and hold misses of about 20 ps, clock skew at port registers, clock-pin
+  slew and 9 slew pins: the ECO stage on the routed database.
+- Gate simulation, power and IR drop: rerun after the netlist port fix.
+- Bus layers: the flow does not yet hold buses to their planned layers.
+- Hand-off views (LEF, Liberty, SPEF export) and the ECO stage.
 
 ## Tools
 
@@ -64,7 +81,9 @@ KLayout, Python 3 and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make test` | the landing checks: `signoff run --only lock,design,bench,mutants,goals`, the four-state reset check, the flow through placement, the floorplan and Vt-mix checks, and `signoff run --early` on the placed database |
 | `make bench` | sign-off lock, design and bench checks |
-| `make synth`, `make floorplan`, `make scan`, `make place` | flow stages, databases in build/flow/lanes1/ |
+| `make synth`, `make floorplan`, `make scan`, `make place`, `make cts`, `make groute`, `make route`, `make gds`, `make final` | flow stages, databases in build/flow/lanes1/ |
+| `make signoff` | rebuild to GDS, run the full sign-off and the project's checks of the final layout |
+| `make clock-report`, `make scan-shift`, `make pin-order`, `make bus-plan` | project checks of the final layout |
 | `make flow-check` | floorplan and Vt-mix checks on the placed database |
 | `make fourstate` | four-state reset simulation in Icarus |
 | `python3 model/prec_model.py --selftest` | reference model self-test |
@@ -85,6 +104,6 @@ every result is rebuilt from the committed files.
 | tests/ | generated vectors (tests/cases/) and the four-state bench |
 | constraints/ | SDC for modes func and shift |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| scripts/ | project checks: floorplan, Vt mix, four-state reset |
+| scripts/ | project checks: floorplan, Vt mix, four-state reset, scan shift, clock report, pin order, bus plan, bump points |
 | signoff/ | sign-off configuration, locked limits and pending items |
 | runs/ | run table and records |
