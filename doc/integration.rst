@@ -80,5 +80,6 @@ Scan
 
 Scan is full, in 8 chains. Chains 0 to 6 hold core_clk flops and chain 7 the
 axi_clk flops. scan_en must be 0 in functional mode. The scan flops are
-inverting (SDFHx1), so a chain inverts at every stage. The pin-order files
-give each chain's order.
+inverting (SDFHx1), so a chain inverts at every stage. The flow writes each
+chain's order beside the routed database (scan_chains.txt), and the pin-order
+files list the pins of each edge in order.
