@@ -51,8 +51,13 @@ proc plain {name} {
   return [string map {\\ ""} $name]
 }
 
+# A port bit is named as a bus bit, or as an escaped single-bit port in a split netlist
 proc port {name} {
-  return [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $bterm
 }
 
 proc sequential {inst} {
