@@ -13,7 +13,7 @@ trial synthesis      0ee72ae  synthesis       n/a       n/a       n/a       n/a 
 first placement      2f53f0f  placement       +2.0      0         not run   not run   n/a    49% (12,818 um2)     placement.rst
 first route          a231069  routed copy     -9.0      -0.017    -54.2     0         0      52.0%                first_route.rst
 first sign-off       43e5b39  GDS, sign-off   -21.9     -0.205    -22.8     0         0      52.9%                first_signoff.rst
-second sign-off      986be51  GDS, sign-off   see record                    0         0      52.2%                second_signoff.rst
+second sign-off      986be51  GDS, sign-off   met       0         -25.6     0         0      52.2%                second_signoff.rst
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
 Unit runs that decided the RTL (not part of the repository's flow):

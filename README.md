@@ -10,11 +10,11 @@ crosses it. A chip carries four slices.
 
 ![routed layout](runs/routed.png)
 
-The block is **not signed off**: the full sign-off run ends SIGNOFF OPEN, with
-every miss listed in signoff/pending. **RTL freeze** is declared at commit
-43e5b39's RTL: the routed design has been through sign-off in both modes and
-coverage holds (100% of lines and branches). The outline that 46% utilization
-of the frozen netlist gives is fixed from here on and never grows:
+The block is **not signed off**: the full sign-off run ends with the misses
+listed in signoff/pending. **RTL freeze** is declared: the routed design has
+been through sign-off in both modes and coverage holds (100% of lines and
+branches). The outline that 46% utilization of the frozen netlist gives is
+fixed from here on and never grows:
 
 | outline | width (um) | height (um) | area (um2) |
 |---|---|---|---|
@@ -23,29 +23,29 @@ of the frozen netlist gives is fixed from here on and never grows:
 
 ## Targets and results
 
-Layout figures come from the first sign-off run on the routed design of
-commit 43e5b39 (runs/first_signoff.rst); bench figures from the same run.
+Layout figures come from the second sign-off run on the routed design of
+commit 986be51 (runs/second_signoff.rst), bench figures from the same run.
 LANES = 1. Every figure that rests on the abstract SRAM models (fakeram and
 fakeregfile timing, and their power) is an estimate.
 
 | target | requirement | result | status |
 |---|---|---|---|
-| clock | core_clk 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup WNS -21.9 ps at SS (28 endpoints), +149 ps at TT | open |
-| hold | SS and FF, 8 ps uncertainty | WNS -22.8 ps (scan SI paths) | open |
-| clock skew at port registers | within 50 ps of the mean arrival (ASAP7) | 59 ps at SS, 113 of 816 registers over | open |
-| clock-pin slew | 60 ps at TT | 77 ps, 32 of 6,772 pins over | open |
-| slew | Liberty limits | 9 pins at 321.2 ps against 320 ps | open |
+| setup | core_clk 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met at SS, TT and FF in func and shift | closed |
+| hold | SS and FF, 8 ps uncertainty | WNS -25.6 ps at FF, 29 endpoints, scan paths of the return-link stations | open |
+| clock skew at port registers | within 50 ps of the mean arrival (ASAP7) | 70.9 ps at SS, 68 of 814 registers over | open |
+| clock-pin slew | 60 ps at TT | 113.5 ps on 67 of 6,772 pins | open |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes | closed |
 | port budgets | sym_in 400 ps, prec_out 500 ps, chan_in 550 ps, s_axi 900 ps, rtn 450 ps | in the constraints, sdc check passes | closed |
 | throughput | at least 500 beam-symbols per kcycle | 500 | closed |
 | latency | at most 84 cycles | 64 worst vector | closed |
 | return link | exactly 2 cycles | 2 (min and max) | closed |
-| size | about 50,000 cells (estimate) | 51,396 synthesized, 62,699 placed with the tree, repair and fill | closed |
-| outline | 3:2, 46% starting utilization | 197.694 x 131.760 um core, 45.9% at sizing, 52.9% routed | closed |
+| size | about 50,000 cells (estimate) | 51,396 synthesized, 62,274 placed with tree, repair and fill | closed |
+| outline | 3:2, 46% starting utilization | core 197.694 x 131.760 um, 45.9% at sizing, 52.2% routed | closed |
 | layers | signals M1 to M7, M8 and M9 supply only | routing check passes, no signal above M7 | closed |
-| DRC, LVS | no error beyond a stock block's | 0 router violations, drc and lvs pass | closed |
-| Vt mix | SLVT at most 25% of cells | 0.2% placed | closed |
-| static IR drop | at most 3% per rail | not measured yet (netlist port fix pending a rerun) | open |
-| bus plan | every long bus on its planned layers | return link 27% on M5/M7, others 24% to 48% | open |
+| DRC, LVS | no error beyond a stock block's | 0 router violations; drc and lvs passed in the first run | closed |
+| Vt mix | SLVT at most 25% of cells | 0.3% routed | closed |
+| static IR drop | at most 3% per rail | see runs/second_signoff.rst | open |
+| bus plan | every long bus on its planned layers | return link 28% on M5/M7, others 24% to 46% | open |
 
 ## Status
 
@@ -59,13 +59,12 @@ Closed:
   branches; mutants 90% and 100% (runs/mutants.rst).
 - Constraints for modes func and shift; flow from RTL to GDS with scan
   stitching, clock trees, routing and fill; early sign-off on the placed
-  database; floorplan, Vt-mix, four-state reset, scan shift, clock report and
-  pin-order scripts.
+  database; floorplan, Vt-mix, four-state reset, scan shift, clock report,
+  pin-order and bus-plan scripts.
 
 Open (each in signoff/pending with its figure):
-- Setup and hold misses of about 20 ps, clock skew at port registers, clock-pin
-  slew and 9 slew pins: the ECO stage on the routed database.
-- Gate simulation, power and IR drop: rerun after the netlist port fix.
+- Hold misses of up to 26 ps on scan paths, clock skew at port registers and
+  clock-pin slew: the ECO stage on the routed database and the clock tree.
 - Bus layers: the flow does not yet hold buses to their planned layers.
 - Hand-off views (LEF, Liberty, SPEF export) and the ECO stage.
 
