@@ -48,3 +48,17 @@ check passed. The bus-plan check passed every width, station and cycle item,
 including the return link's two stations in bit order, and failed the layer
 shares: return link 28% of 47 mm on M5/M7 (30.5 mm on M3), symbols in 29%,
 crossbar 32%, channel in 24%, precoded out 46%, against 70%.
+
+The run ended ``SIGNOFF FAIL ... 25 passed; failed: ir, slack, clocks``; gatesim
+(24 of 24), power (164.2 mW at the workload), drc, lvs, mutants and goals
+passed, and the figures were written to runs/signoff.csv. The ir check first
+stopped because the bump feed points still sat on the straps of the old
+1.08 um core margin; regenerated from the new floorplan, a run of power and ir
+alone gave::
+
+   fail drop/VDD: 7.6254 % (at most 3), 53.4 mV at u_sbuf.g_beam[3].u_rf.u_mem (6.34, 119.808)
+   fail drop/VSS: 7.3113 % (at most 3), 51.2 mV at u_bank.g_bank[7].u_rf.u_mem (195.674, 18.72)
+
+The worst drops sit at macros, which reach the grid through their M4 pins and
+the M5 straps above them, with the M8 and M9 mesh 40 um apart. Macro power
+is the full-load estimate, so the figure is an estimate.

@@ -42,9 +42,9 @@ fakeregfile timing, and their power) is an estimate.
 | size | about 50,000 cells (estimate) | 51,396 synthesized, 62,274 placed with tree, repair and fill | closed |
 | outline | 3:2, 46% starting utilization | core 197.694 x 131.760 um, 45.9% at sizing, 52.2% routed | closed |
 | layers | signals M1 to M7, M8 and M9 supply only | routing check passes, no signal above M7 | closed |
-| DRC, LVS | no error beyond a stock block's | 0 router violations; drc and lvs passed in the first run | closed |
+| DRC, LVS | no error beyond a stock block's | 0 router violations; drc and lvs pass | closed |
 | Vt mix | SLVT at most 25% of cells | 0.3% routed | closed |
-| static IR drop | at most 3% per rail | see runs/second_signoff.rst | open |
+| static IR drop | at most 3% per rail | 7.63% VDD, 7.31% VSS at 164.2 mW (estimate: macro power is the full-load estimate) | open |
 | bus plan | every long bus on its planned layers | return link 28% on M5/M7, others 24% to 46% | open |
 
 ## Status
@@ -65,6 +65,7 @@ Closed:
 Open (each in signoff/pending with its figure):
 - Hold misses of up to 26 ps on scan paths, clock skew at port registers and
   clock-pin slew: the ECO stage on the routed database and the clock tree.
+- Static IR drop of 7.6% against 3%: the grid at the macros and the top mesh.
 - Bus layers: the flow does not yet hold buses to their planned layers.
 - Hand-off views (LEF, Liberty, SPEF export) and the ECO stage.
 
