@@ -32,7 +32,7 @@ $(FLOW_STAGE_DIR)/prec_slice.v: $(FLOW_RTL) flow/synth.tcl flow/settings.tcl
 	@grep -E "^synth:" $(FLOW_STAGE_DIR)/synth.log
 	@sed -n '/=== prec_slice ===/,/Chip area/p' $(FLOW_STAGE_DIR)/synth_stat.txt | grep -E " cells$$|Chip area"
 
-$(FLOW_STAGE_DIR)/2_floorplan.odb: $(FLOW_STAGE_DIR)/prec_slice.v flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_STAGE_DIR)/2_floorplan.odb: $(FLOW_STAGE_DIR)/prec_slice.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)
 	$(FLOW_ENV) /usr/bin/time -f "floorplan: %e s" $(OPENROAD_RUN) flow/floorplan.tcl > $(FLOW_STAGE_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/floorplan.log; exit 1)
 	@grep -E "^floorplan: (cells|die|rtn|[0-9])" $(FLOW_STAGE_DIR)/floorplan.log
 
