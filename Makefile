@@ -9,7 +9,7 @@ SIGNOFF_CFG := signoff/prec_slice.toml
 .PHONY: help test bench function mutants coverage early fourstate signoff clean
 
 help:
-	@echo "make test        checks run on every landing (bench, mutants, flow to placement, early sign-off, floorplan)"
+	@echo "make test        checks run on every landing (bench, coverage, mutants, flow to placement, early sign-off, floorplan)"
 	@echo "make bench       sign-off lock, design and bench checks"
 	@echo "make synth | floorplan | place    flow stages"
 	@echo "make signoff     full rebuild to GDS, sign-off and the project's checks of the final layout"
@@ -20,9 +20,10 @@ help:
 bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
-# Bench, mutants and the bench's goals in one run
+# Bench, coverage and mutants in one run
+# The goals wait for make signoff, since the die-area goal is measured on the layout.
 function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,goals -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 mutants:
 	signoff run $(SIGNOFF_CFG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
@@ -48,7 +49,8 @@ signoff: gds final
 	exit $$failed
 
 # Checks run on every landing
-test: function fourstate place flow-check early
+# With make -j, the sign-off run of the bench goes on beside the flow to placement.
+test: function fourstate early flow-check
 	@echo "landing checks: 5 passed, 0 failed"
 
 clean:

@@ -8,16 +8,16 @@ set_thread_count $thread_count
 set stage_dir $::env(STAGE_DIR)
 set report_dir $stage_dir/reports
 file mkdir $report_dir
-read_db $stage_dir/6_final.odb
+read_db $stage_dir/7_eco.odb
 source $platform/setRC.tcl
 
 # Extract the routed wires and annotate both corners
 # ASAP7 has one set of extraction rules, so one SPEF serves the slow and the fast corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/6_final.spef
-read_spef -corner slow $stage_dir/6_final.spef
-read_spef -corner fast $stage_dir/6_final.spef
+write_spef $stage_dir/final.spef
+read_spef -corner slow $stage_dir/final.spef
+read_spef -corner fast $stage_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 

@@ -13,7 +13,23 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/netlist.tcl
 FLOW_ENV := LANES=$(LANES) STAGE_DIR=$(FLOW_STAGE_DIR) FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=$(FLOW_SHIFT_SDC) RTL_FILES="$(FLOW_RTL)"
 OPENROAD_RUN := openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan scan place cts groute route gds final clock-report scan-shift pin-order bus-plan flow-check flow-clean
+# Stage stamps
+# Each stamp holds a hash of its stage's inputs (scripts, settings, constraints, RTL, the previous stage's
+# result and the make variables) and is rewritten only when that hash changes. A stage then reruns when the
+# content of its inputs changes, not their dates, so a build folder restored beside a fresh checkout is kept.
+FLOW_STAMP_DIR := $(FLOW_STAGE_DIR)/stamps
+
+define flow_stamp
+$(FLOW_STAMP_DIR)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@hash=$$$$( { echo '$$(FLOW_ENV)'; cat $(2); } | sha256sum | cut -d' ' -f1); \
+	  if [ "$$$$(cat $$@ 2>/dev/null)" != "$$$$hash" ]; then echo "$$$$hash" > $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan scan place cts groute route eco gds final clock-report scan-shift pin-order bus-plan flow-check flow-clean
 
 synth: $(FLOW_STAGE_DIR)/prec_slice.v
 floorplan: $(FLOW_STAGE_DIR)/2_floorplan.odb
@@ -22,25 +38,30 @@ place: $(FLOW_STAGE_DIR)/4_place.odb
 cts: $(FLOW_STAGE_DIR)/5_cts.odb
 groute: $(FLOW_STAGE_DIR)/5_groute.odb
 route: $(FLOW_STAGE_DIR)/6_final.odb
-gds: $(FLOW_STAGE_DIR)/6_final.gds
+eco: $(FLOW_STAGE_DIR)/7_eco.odb
+gds: $(FLOW_STAGE_DIR)/7_eco.gds
 final: $(FLOW_STAGE_DIR)/reports/final_summary.txt
 
-$(FLOW_STAGE_DIR)/prec_slice.v: $(FLOW_RTL) flow/synth.tcl flow/settings.tcl
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/synth.tcl flow/settings.tcl))
+$(FLOW_STAGE_DIR)/prec_slice.v: $(FLOW_STAMP_DIR)/synth
 	@mkdir -p $(FLOW_STAGE_DIR)
 	@echo "synth: LANES=$(LANES) from $(FLOW_RTL_DIR)"
 	$(FLOW_ENV) /usr/bin/time -f "synth: %e s" yosys -c flow/synth.tcl > $(FLOW_STAGE_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/synth.log; exit 1)
 	@grep -E "^synth:" $(FLOW_STAGE_DIR)/synth.log
 	@sed -n '/=== prec_slice ===/,/Chip area/p' $(FLOW_STAGE_DIR)/synth_stat.txt | grep -E " cells$$|Chip area"
 
-$(FLOW_STAGE_DIR)/2_floorplan.odb: $(FLOW_STAGE_DIR)/prec_slice.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)
+$(eval $(call flow_stamp,floorplan,$(FLOW_STAGE_DIR)/prec_slice.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)))
+$(FLOW_STAGE_DIR)/2_floorplan.odb: $(FLOW_STAMP_DIR)/floorplan
 	$(FLOW_ENV) /usr/bin/time -f "floorplan: %e s" $(OPENROAD_RUN) flow/floorplan.tcl > $(FLOW_STAGE_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/floorplan.log; exit 1)
 	@grep -E "^floorplan: (cells|die|rtn|[0-9])" $(FLOW_STAGE_DIR)/floorplan.log
 
-$(FLOW_STAGE_DIR)/3_scan.odb: $(FLOW_STAGE_DIR)/2_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+$(eval $(call flow_stamp,scan,$(FLOW_STAGE_DIR)/2_floorplan.odb flow/scan.tcl $(FLOW_COMMON)))
+$(FLOW_STAGE_DIR)/3_scan.odb: $(FLOW_STAMP_DIR)/scan
 	$(FLOW_ENV) /usr/bin/time -f "scan: %e s" $(OPENROAD_RUN) flow/scan.tcl > $(FLOW_STAGE_DIR)/scan.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/scan.log; exit 1)
 	@grep -E "^scan:" $(FLOW_STAGE_DIR)/scan.log
 
-$(FLOW_STAGE_DIR)/4_place.odb: $(FLOW_STAGE_DIR)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/sdc_check.tcl flow/image.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+$(eval $(call flow_stamp,place,$(FLOW_STAGE_DIR)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/sdc_check.tcl flow/image.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
+$(FLOW_STAGE_DIR)/4_place.odb: $(FLOW_STAMP_DIR)/place
 	$(FLOW_ENV) /usr/bin/time -f "place: %e s" $(OPENROAD_RUN) flow/place.tcl > $(FLOW_STAGE_DIR)/place.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/place.log | tail -20; exit 1)
 	@grep -E "^place:|^stitch:|^worst slack|^tns|^Design area" $(FLOW_STAGE_DIR)/place.log
 	$(FLOW_ENV) MODE_SDC=$(FLOW_SHIFT_SDC) openroad -exit -no_init flow/sdc_check.tcl > $(FLOW_STAGE_DIR)/sdc_check.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/sdc_check.log; exit 1)
@@ -56,48 +77,67 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-$(FLOW_STAGE_DIR)/5_1_cts.odb: $(FLOW_STAGE_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(eval $(call flow_stamp,cts,$(FLOW_STAGE_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(FLOW_STAGE_DIR)/5_1_cts.odb: $(FLOW_STAMP_DIR)/cts
 	$(FLOW_ENV) /usr/bin/time -f "cts: %e s" $(OPENROAD_RUN) flow/cts.tcl > $(FLOW_STAGE_DIR)/cts.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/cts.log | tail -20; exit 1)
 	@grep -E "^cts" $(FLOW_STAGE_DIR)/cts.log | grep -v " um away$$"
 
-$(FLOW_STAGE_DIR)/5_cts.odb: $(FLOW_STAGE_DIR)/5_1_cts.odb flow/cts_repair.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(eval $(call flow_stamp,cts_repair,$(FLOW_STAGE_DIR)/5_1_cts.odb flow/cts_repair.tcl flow/cts_hold_shift.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
+$(FLOW_STAGE_DIR)/5_cts.odb: $(FLOW_STAMP_DIR)/cts_repair
 	$(FLOW_ENV) /usr/bin/time -f "cts_repair: %e s" $(OPENROAD_RUN) flow/cts_repair.tcl > $(FLOW_STAGE_DIR)/cts_repair.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/cts_repair.log | tail -20; exit 1)
 	@grep -E "^cts" $(FLOW_STAGE_DIR)/cts_repair.log
+	$(FLOW_ENV) /usr/bin/time -f "cts_shift: %e s" $(OPENROAD_RUN) flow/cts_hold_shift.tcl > $(FLOW_STAGE_DIR)/cts_shift.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/cts_shift.log | tail -20; exit 1)
+	@grep -E "^cts_shift" $(FLOW_STAGE_DIR)/cts_shift.log
 
-$(FLOW_STAGE_DIR)/5_groute.odb: $(FLOW_STAGE_DIR)/5_cts.odb flow/groute.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(eval $(call flow_stamp,groute,$(FLOW_STAGE_DIR)/5_cts.odb flow/groute.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
+$(FLOW_STAGE_DIR)/5_groute.odb: $(FLOW_STAMP_DIR)/groute
 	$(FLOW_ENV) /usr/bin/time -f "groute: %e s" $(OPENROAD_RUN) flow/groute.tcl > $(FLOW_STAGE_DIR)/groute.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/groute.log | tail -20; exit 1)
 	@grep -E "^groute:" $(FLOW_STAGE_DIR)/groute.log
 
-$(FLOW_STAGE_DIR)/6_final.odb: $(FLOW_STAGE_DIR)/5_groute.odb flow/droute.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(eval $(call flow_stamp,droute,$(FLOW_STAGE_DIR)/5_groute.odb flow/droute.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(FLOW_STAGE_DIR)/6_final.odb: $(FLOW_STAMP_DIR)/droute
 	$(FLOW_ENV) /usr/bin/time -f "droute: %e s" $(OPENROAD_RUN) flow/droute.tcl > $(FLOW_STAGE_DIR)/droute.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/droute.log | tail -20; exit 1)
 	@grep -E "^droute:" $(FLOW_STAGE_DIR)/droute.log
 
-$(FLOW_STAGE_DIR)/6_final.gds: $(FLOW_STAGE_DIR)/6_final.odb flow/gds.py
-	/usr/bin/time -f "gds: %e s" klayout -b -zz -r flow/gds.py -rd def_file=$(FLOW_STAGE_DIR)/6_final.def -rd gds_out=$@ \
-	  -rd png_out=$(FLOW_STAGE_DIR)/reports/6_final.png -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+$(eval $(call flow_stamp,eco,$(FLOW_STAGE_DIR)/6_final.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
+$(FLOW_STAGE_DIR)/7_eco.odb: $(FLOW_STAMP_DIR)/eco
+	$(FLOW_ENV) EXTRACT_IN=$(FLOW_STAGE_DIR)/6_final.odb EXTRACT_OUT=$(FLOW_STAGE_DIR)/6_final.spef \
+	  $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_STAGE_DIR)/extract_6.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/extract_6.log; exit 1)
+	$(FLOW_ENV) ECO_NAME=7_1_eco ECO_SPEF=$(FLOW_STAGE_DIR)/6_final.spef ECO_IN=$(FLOW_STAGE_DIR)/6_final.odb ECO_OUT=$(FLOW_STAGE_DIR)/7_1_eco.odb ECO_SDC=$(FLOW_SDC) \
+	  /usr/bin/time -f "eco func: %e s" $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_STAGE_DIR)/eco_func.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/eco_func.log | tail -20; exit 1)
+	@grep -E "^7_1_eco|^eco" $(FLOW_STAGE_DIR)/eco_func.log
+	$(FLOW_ENV) ECO_NAME=7_eco ECO_SPEF=$(FLOW_STAGE_DIR)/7_1_eco.spef ECO_IN=$(FLOW_STAGE_DIR)/7_1_eco.odb ECO_OUT=$(FLOW_STAGE_DIR)/7_eco.odb ECO_SDC=$(FLOW_SHIFT_SDC) \
+	  /usr/bin/time -f "eco shift: %e s" $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_STAGE_DIR)/eco_shift.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/eco_shift.log | tail -20; exit 1)
+	@grep -E "^7_eco|^eco" $(FLOW_STAGE_DIR)/eco_shift.log
+
+$(eval $(call flow_stamp,gds,$(FLOW_STAGE_DIR)/7_eco.odb flow/gds.py))
+$(FLOW_STAGE_DIR)/7_eco.gds: $(FLOW_STAMP_DIR)/gds
+	/usr/bin/time -f "gds: %e s" klayout -b -zz -r flow/gds.py -rd def_file=$(FLOW_STAGE_DIR)/7_eco.def -rd gds_out=$@ \
+	  -rd png_out=$(FLOW_STAGE_DIR)/reports/7_eco.png -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files=$(subst $(space),$(comma),$(FLOW_LEFS)) -rd gds_files=$(subst $(space),$(comma),$(FLOW_GDS)) \
 	  > $(FLOW_STAGE_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/gds.log; rm -f $@; exit 1)
 	@grep -E "^gds:" $(FLOW_STAGE_DIR)/gds.log
 
-$(FLOW_STAGE_DIR)/reports/final_summary.txt: $(FLOW_STAGE_DIR)/6_final.odb flow/final.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(eval $(call flow_stamp,final,$(FLOW_STAGE_DIR)/7_eco.odb flow/final.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(FLOW_STAGE_DIR)/reports/final_summary.txt: $(FLOW_STAMP_DIR)/final
 	$(FLOW_ENV) /usr/bin/time -f "final: %e s" $(OPENROAD_RUN) flow/final.tcl > $(FLOW_STAGE_DIR)/final.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/final.log | tail -20; exit 1)
 	@grep -E "^final:" $(FLOW_STAGE_DIR)/final.log
 
 clock-report: $(FLOW_STAGE_DIR)/reports/final_summary.txt
-	$(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_THREADS) scripts/clock_report.tcl
+	$(FLOW_ENV) CLOCK_DB=$(FLOW_STAGE_DIR)/7_eco.odb openroad -exit -no_init -threads $(FLOW_THREADS) scripts/clock_report.tcl
 
-scan-shift: $(FLOW_STAGE_DIR)/6_final.odb
-	$(FLOW_ENV) python3 scripts/scan_shift.py
+scan-shift: $(FLOW_STAGE_DIR)/7_eco.odb
+	$(FLOW_ENV) python3 scripts/scan_shift.py --netlist $(FLOW_STAGE_DIR)/7_eco.v
 
-pin-order: $(FLOW_STAGE_DIR)/6_final.odb
-	$(FLOW_ENV) openroad -exit -no_init scripts/pin_order.tcl
+pin-order: $(FLOW_STAGE_DIR)/7_eco.odb
+	$(FLOW_ENV) PIN_DB=$(FLOW_STAGE_DIR)/7_eco.odb openroad -exit -no_init scripts/pin_order.tcl
 
-flow-check:
+flow-check: place
 	$(FLOW_ENV) openroad -exit -no_init scripts/check_floorplan.tcl
 	$(FLOW_ENV) openroad -exit -no_init scripts/vt_mix.tcl
 
 flow-clean:
 	rm -rf $(FLOW_STAGE_DIR)
 
-bus-plan: $(FLOW_STAGE_DIR)/6_final.odb
-	$(FLOW_ENV) openroad -exit -no_init scripts/bus_plan.tcl
+bus-plan: $(FLOW_STAGE_DIR)/7_eco.odb
+	$(FLOW_ENV) BUS_PLAN_DB=$(FLOW_STAGE_DIR)/7_eco.odb openroad -exit -no_init scripts/bus_plan.tcl

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/lanes1/prec_slice.v"
-odb = "build/flow/lanes1/6_final.odb"
-gds = "build/flow/lanes1/6_final.gds"
+odb = "build/flow/lanes1/7_eco.odb"
+gds = "build/flow/lanes1/7_eco.gds"
 
 # Modes
 [[mode]]

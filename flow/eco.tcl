@@ -1,0 +1,175 @@
+# prec_slice timing ECO on the routed database
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/netlist.tcl
+set_thread_count $thread_count
+
+set stage_dir $::env(STAGE_DIR)
+set report_dir $stage_dir/reports
+set eco $::env(ECO_NAME)
+file mkdir $report_dir
+read_db $::env(ECO_IN)
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Annotate both corners from the extraction of the routed wires
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+puts "$eco: constraints $::env(ECO_SDC)"
+
+# Count slew and capacitance violations
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+report_corners ${eco}_before $report_dir/${eco}_before_slack.txt
+set hold_before [expr {min([lindex [corner_slack slow min] 0], [lindex [corner_slack fast min] 0])}]
+set setup_before [lindex [corner_slack slow max] 0]
+set electrical_before [electrical_violations]
+puts [format "%s: before, worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations" \
+  $eco $hold_before $setup_before $electrical_before]
+
+# Save the database with its DEF and netlist, fill and taps left out of the netlist
+proc save_views {path} {
+  set physical {TAPCELL_ASAP7_75t_R}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match FILLER* [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  set base [file rootname $path]
+  write_db $path
+  write_def $base.def
+  write_verilog -remove_cells $physical $base.v
+  puts "eco: saved $path, $base.def and $base.v"
+}
+
+# Leave the database as it is when nothing is violated
+if {$hold_before >= 0.0 && $electrical_before == 0} {
+  save_views $::env(ECO_OUT)
+  file copy -force $::env(ECO_SPEF) $stage_dir/$eco.spef
+  puts "$eco: nothing to repair"
+  exit 0
+}
+
+# Note every placed cell and its master, to find what the repair adds, resizes or moves
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Keep the frozen port nets of the return-link stations
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+# Repair on the routed parasitics
+remove_fillers
+global_route -start_incremental
+set_dont_use $place_dont_use
+repair_design
+repair_timing -hold -hold_margin 4 -setup_margin 0 -max_buffer_percent 2
+
+# Legalize the new and resized cells only
+# Every unchanged cell is locked, so the routed wires around it stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ni {PLACED}} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Unroute every net on a cell that is new, resized or moved
+set touched [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq $now} continue
+    incr resized
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "$eco: $added cells added, $resized resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/${eco}_congestion.rpt
+
+# Route the changed nets
+detailed_route -output_drc $report_dir/${eco}_drc.rpt -droute_end_iter 64 -verbose 1
+set markers 0
+if {[file exists $report_dir/${eco}_drc.rpt]} {
+  set file [open $report_dir/${eco}_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "$eco: routed after [expr {[clock seconds] - $start}] s, $markers DRC markers"
+
+# Fill again
+set fillers {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^FILLER\w*_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+save_views $::env(ECO_OUT)
+
+# Judge the result on its own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/$eco.spef
+read_spef -corner slow $stage_dir/$eco.spef
+read_spef -corner fast $stage_dir/$eco.spef
+report_corners $eco $report_dir/${eco}_slack.txt
+set hold_after [expr {min([lindex [corner_slack slow min] 0], [lindex [corner_slack fast min] 0])}]
+set setup_after [lindex [corner_slack slow max] 0]
+puts [format "%s: after, worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations" \
+  $eco $hold_after $setup_after [electrical_violations]]
+sta::redirect_file_begin $report_dir/${eco}_paths.txt
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+puts "$eco: done in [expr {[clock seconds] - $start}] s"
+
+if {$markers} {
+  puts "$eco: FAIL, $markers DRC markers remain"
+  exit 1
+}
