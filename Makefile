@@ -13,8 +13,10 @@ help:
 	@echo "make bench       sign-off lock, design and bench checks"
 	@echo "make synth | floorplan | place    flow stages"
 	@echo "make signoff     full rebuild to GDS, sign-off and the project's checks of the final layout"
+	@echo "make handoff     hand-off views of the final layout into build/handoff (make handoff-views copies the committed ones)"
 
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # Function
 bench:

@@ -8,9 +8,11 @@ FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_THREADS ?= 4
 
 FLOW_STAGE_DIR := $(FLOW_DIR)/lanes$(LANES)
+FLOW_LIBERTY_DIR := $(FLOW_DIR)/liberty
+FLOW_SEQ_LIBS := $(foreach corner,SS TT FF,$(foreach flavour,RVT LVT SLVT,$(FLOW_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
 FLOW_RTL := $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/netlist.tcl
-FLOW_ENV := LANES=$(LANES) STAGE_DIR=$(FLOW_STAGE_DIR) FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=$(FLOW_SHIFT_SDC) RTL_FILES="$(FLOW_RTL)"
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/netlist.tcl $(FLOW_SEQ_LIBS)
+FLOW_ENV := LANES=$(LANES) STAGE_DIR=$(FLOW_STAGE_DIR) LIBERTY_DIR=$(FLOW_LIBERTY_DIR) FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=$(FLOW_SHIFT_SDC) RTL_FILES="$(FLOW_RTL)"
 OPENROAD_RUN := openroad -exit -no_init -threads $(FLOW_THREADS)
 
 # Stage stamps
@@ -29,6 +31,15 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Clock gates that pass the clock with SE held high
+# The kit's ICG arcs carry a when condition, and OpenSTA then passes no clock edge once SE is held at 1, as in
+# shift, which leaves every gated register untimed. The run-time copies drop the condition, as sign-off does.
+
+$(FLOW_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@if [ $$(wc -l < $@) -ge $$(wc -l < $<) ]; then echo "flow: FAIL, no clock-gate condition found in $<"; rm -f $@; exit 1; fi
+
 .PHONY: synth floorplan scan place cts groute route eco gds final clock-report scan-shift pin-order bus-plan flow-check flow-clean
 
 synth: $(FLOW_STAGE_DIR)/prec_slice.v
@@ -42,7 +53,7 @@ eco: $(FLOW_STAGE_DIR)/7_eco.odb
 gds: $(FLOW_STAGE_DIR)/7_eco.gds
 final: $(FLOW_STAGE_DIR)/reports/final_summary.txt
 
-$(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/synth.tcl flow/settings.tcl))
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/synth.tcl flow/settings.tcl $(FLOW_SEQ_LIBS)))
 $(FLOW_STAGE_DIR)/prec_slice.v: $(FLOW_STAMP_DIR)/synth
 	@mkdir -p $(FLOW_STAGE_DIR)
 	@echo "synth: LANES=$(LANES) from $(FLOW_RTL_DIR)"

@@ -24,8 +24,22 @@ proc cell_libs {tag corner} {
   foreach group {AO INVBUF OA SIMPLE} {
     lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
   }
-  lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  lappend files [seq_lib $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib]
   return $files
+}
+
+# Sequential cells from the run-time copy in LIBERTY_DIR, where make writes one
+# The kit's clock gates carry a when condition on their clock arc, so OpenSTA passes no clock edge once SE is held
+# at 1, as in shift mode, and the gated registers go untimed. The copies drop that condition.
+proc seq_lib {file} {
+  if {![info exists ::env(LIBERTY_DIR)]} {
+    return $file
+  }
+  set copy $::env(LIBERTY_DIR)/[file tail $file]
+  if {![file exists $copy]} {
+    error "settings: $copy is missing"
+  }
+  return $copy
 }
 
 proc cell_lef {tag} {
