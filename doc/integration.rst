@@ -11,9 +11,11 @@ Clocks
 
 core_clk runs at 1.0 GHz. axi_clk must be core_clk divided by two, rising with
 every other core_clk edge, and must reach its port within 50 ps after the
-core_clk edge that it follows. Block timing assumes exactly that window: it
-is modelled as early and late source latency on axi_clk in the functional
-constraints, at every corner. A divider whose output trails by more than
+core_clk edge that it follows. Block timing assumes exactly that window, at
+every corner. The functional constraints add it to the clock uncertainty
+between the two clocks, on the side that it hurts (50 ps more hold from
+core_clk to axi_clk, 50 ps more setup from axi_clk to core_clk), because a
+source latency on a generated clock would replace its propagated latency. A divider whose output trails by more than
 50 ps breaks hold on paths from core_clk to axi_clk registers inside the
 block.
 
