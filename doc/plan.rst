@@ -402,14 +402,187 @@ grid, flush with the core edge where they touch it.
 Power grid
 ----------
 
-M1 and M2 carry the rails. M5 and M6 straps tie the rails and the macros' M4
-pins upward, then M7, and wide M8 and M9 straps form the top mesh. The block's
-supply pins are on M9. The drop is judged from bump sites: 16 um pads on a
-40 um lattice for each rail, VSS offset by 20 um from VDD, fed at the M9 strap
-points under each pad. The limit is 3% per rail, with the macros at their
-full-load estimates (4 mW for each 256x64, 3 mW for each 128x64 and 2 mW for
-each 64x64). These macro figures are estimates, since the macros carry no
-power data.
+The grid carries 164.2 mW from bumps above the block, which is 234.6 mA on
+each rail at 0.7 V. The 18 macros draw 202.7 mA of it at their full-load
+estimates (4 mW for each 256x64, 3 mW for each 128x64 and 2 mW for each
+64x64, on top of their Liberty power), and the cells draw 31.9 mA. The limit
+is a static drop of 3% (21 mV) on each rail. The macro figures are estimates,
+since the macros carry no power data, and the drop scales with them.
+
+Bump sites
+~~~~~~~~~~
+
+The bumps are 16 um pads on a 40 um lattice for each rail, with VSS offset by
+20 um from VDD in both directions. In die coordinates, VDD pads are centred at
+x = 27.16 + 40i um and y = 20 + 40j um, and VSS pads at x = 7.16 + 40i um and
+y = 40j um. The pads of the bottom VSS row and the top VDD row overhang the die
+edge and are fed where they cover a strap. A VSS column at x = 207.16 um
+would lie beyond the core and is not fed. The static analysis feeds each pad
+on the M9 straps under it, at one point for every 2 um of strap (500 points on
+VDD and 513 on VSS). The pad itself and its V9 cuts are not modelled.
+
+Layers
+~~~~~~
+
+M1 and M2 carry the rails, and M5 to M7 tie them to the M8 sheet. M8 carries
+almost all of the lateral current. M9 carries almost none, because the bumps
+feed it directly above the M8 sheet, so it only covers the pads and forms the
+block's supply pins. Signals route on M2 to M7 only.
+
+=====  =======================================  ===========  =========================
+layer  straps                                   pitch        role
+=====  =======================================  ===========  =========================
+M1/M2  0.018 um rails on every row edge         0.54 um      cell rails
+M5     0.12 um                                  5.4 um       rails to M6
+M6     0.288 um                                 10.8 um      M5 to M7
+M7     0.288 um                                 10.8 um      M6 to M8
+M8     2.0 um, 1.0 um apart                     6.0 um       lateral sheet
+M9     four 2.0 um straps, 4.2 um apart,        40 um        bump feed and block pins
+       under each pad column
+=====  =======================================  ===========  =========================
+
+Each macro and its 0.54 um halo get a denser grid of their own, which
+replaces the core straps of the same layers above the macro.
+
+=====  ===========  ===========  =======================================
+layer  straps       pitch        role
+=====  ===========  ===========  =======================================
+M5     0.12 um      1.08 um      two V4 cuts on every crossing with an M4 pin
+M6     0.288 um     5.4 um       M5 to M7
+M7     0.544 um     2.7 um       M6 straight up to the M8 sheet
+=====  ===========  ===========  =======================================
+
+The pitch is given for each rail, with VDD and VSS straps alternating. M8 is
+at the widest strap that the technology allows (2.0 um) and at the spacing for
+wide metal (1.0 um). The DRC deck limits M9 to 2.0 um as well, so a pad is
+covered by four straps rather than one wide one. Note that pdngen drops a
+strap whose gap to another strap of the same net is no wider than the strap,
+which sets the 4.2 um step under a pad. The V6 cuts are placed on a 0.078 um
+pitch and the V8 cuts on a 0.114 um pitch, in the core and the macro grids,
+because the default via arrays break the V6 and V8 spacing rules.
+
+Drop budget
+~~~~~~~~~~~
+
+The budget follows the current from a pad to the worst load of each rail. The
+sheet resistances are the sign-off values: 0.401 ohm/sq on M7 to M9,
+0.38 on M6, 0.463 on M5 and 0.487 on M4, with 11.8 ohm for each V4 and V5
+cut, 8.2 for V6 and V7, and 6.3 for V8.
+
+================================  =======  =======  =======
+segment                           budget   VDD      VSS
+================================  =======  =======  =======
+bump site into the M8 sheet       1 mV     0.4 mV   0.3 mV
+M9 and M8 mesh                    10 mV    6.3 mV   8.9 mV
+M7 to M5 straps                   3 mV     1.7 mV   1.7 mV
+macro M4 pins and V4 cuts         3 mV     2.2 mV   1.0 mV
+total at the worst macro          17 mV    10.6 mV  11.9 mV
+cell rails                        6 mV     5.8 mV   4.9 mV
+================================  =======  =======  =======
+
+The measured values are taken at the worst macro of each rail
+(u_sbuf.g_beam[0] on VDD and u_bank.g_bank[7] on VSS), from the mean drop of
+the nodes of each layer over the macro. The first row is the largest drop of
+the M8 sheet under any pad, and the mesh row is the rest of the drop down to
+the M8 sheet over the macro. The rail value is the drop from the nearest
+M5 strap to the worst cell (a BUFx8 clock buffer at (53.24, 102.33) on VDD and
+a stacked pair of BUFx12f macro clock buffers at (189.00, 67.50) on VSS).
+
+**Bump site into the M8 sheet.** A pad covers four M9 straps, and each
+crossing with an M8 strap of its rail below carries a V8 array of over 300
+cuts. A pad feeds about 12 mA, so this segment stays well under 1 mV.
+
+**M9 and M8 mesh.** The block edges lie outside the pad columns, and the M8
+sheet must carry the edge macros' current out to them. The bank pair east of
+the last VSS column draws 24.3 mA (28.7 mA with its cells), centred 20.5 um
+beyond the pad's edge. M8 gives each rail 2.0 um in every 6.0 um, that is
+22.4 um of strap over the pair's 67.2 um height, so the path is
+0.401 x 20.5 / 22.4 = 0.37 ohm. The banks give 8.9 mV across it and the cells
+about 0.8 mV more, hence 10 mV. The four stream buffers west of the first VDD
+column draw 42.9 mA, 12.8 um beyond the pad's edge, two for each 56 um of
+height. That path is 0.401 x 12.8 / 18.7 = 0.27 ohm for 21.5 mA, or 5.9 mV.
+
+**M7 to M5 straps.** A 128x64 bank draws 12.2 mA. Its current crosses from
+the macro M5 straps to the macro M6 straps through 42 crossings of two V5 cuts
+each, which is 11.8 / 84 = 0.14 ohm and 1.7 mV. The V6 and V7 arrays above
+hold 500 and 2,700 cuts for each macro, and the M6 and M7 runs are under
+1.4 um and 3 um long, so they add little. Budget 3 mV.
+
+**Macro M4 pins and V4 cuts.** The analysis injects a macro's current at the
+middle of each of its M4 pins, from where it runs along the 0.096 um pin
+(5.1 ohm/um) to the nearest macro M5 strap, at most 0.54 um away, and down two
+V4 cuts. A 64x64 regfile has 19 VDD pins and 252 V4 cuts for 10.7 mA
+(0.5 mV in the cuts), so the pins themselves take the rest. Budget 3 mV.
+
+**Cell rails.** M1 and M2 in parallel give 28 ohm/um. Where a row ends at a
+macro halo or at the corridor, a rail is fed from one side only. A pair of
+BUFx12f clock buffers (52 uA) 3.5 um out on such a rail gives 5 mV. Budget
+6 mV. A cell also sits below the mesh and the cell straps, so the cell path
+adds up to 20 mV at most, inside the limit.
+
+Measured drop
+~~~~~~~~~~~~~
+
+The figures come from sign-off's ir check (power and ir alone) on the routed
+database of the second sign-off run with this grid built again on it, the
+signal routing unchanged, and with the bump feed points written by
+scripts/bumps.tcl from that database. The power was 164.2 mW at the workload,
+as before.
+
+=====  ================================  ==========================================
+rail   previous grid                     this grid
+=====  ================================  ==========================================
+VDD    7.63% (53.4 mV) at u_sbuf.        1.51% (10.6 mV) at u_sbuf.g_beam[0]
+       g_beam[3] (6.34, 119.81)          (6.34, 16.08)
+VSS    7.31% (51.2 mV) at u_bank.        1.69% (11.9 mV) at u_bank.g_bank[7]
+       g_bank[7] (195.67, 18.72)         (195.67, 18.72)
+=====  ================================  ==========================================
+
+On the previous grid the M8 sheet alone took 35 mV on VDD and 44 mV on VSS
+at those macros, since its 1.6 um straps were 40 um apart. The straps from M8
+down to a stream buffer's M5, with one M7 strap over the macro, added 15 mV.
+Feeding the old straps at the new density of points changed the drop by less
+than 0.05%.
+
+Signal tracks
+~~~~~~~~~~~~~
+
+The grid takes the following share of the signal tracks on M5 to M7, counted
+as the sum over all tracks of the fraction of their length that a supply wire,
+widened by the 72 nm wide-metal spacing and half a track, covers. The
+return-link corridor is x = 55 to 90 um over the full core height. The grid
+takes under 2% of the tracks on M2 to M4, as before.
+
+=====  ======================  =================  ======================  ===============
+layer  corridor, previous      corridor, now      elsewhere, previous     elsewhere, now
+=====  ======================  =================  ======================  ===============
+M5     67 of 729 (9.2%)        67 (9.2%)          405 of 3,390 (11.9%)    556 (16.4%)
+M6     332 of 2,059 (16.1%)    172 (8.3%)         328 of 2,059 (15.9%)    171 (8.3%)
+M7     76 of 547 (13.9%)       50 (9.2%)          336 of 2,542 (13.2%)    466 (18.3%)
+=====  ======================  =================  ======================  ===============
+
+The corridor has no macro and draws only 3.5 mA, so it gets the light core
+straps. M6 and M7 give back half and a third of their tracks there, which
+leaves more room for the 640 return-link bits on M5 and M7. M5 keeps its
+5.4 um pitch, because the station rows and the cells at the corridor's edges
+need it. At 10.8 um, a clock buffer at the corridor's east edge dropped
+21.4 mV. Outside the corridor the added M5 and M7 metal lies over the macros
+only, where M1 to M4 are blocked anyway and M7 carries 1.7% of the routing
+demand. M6 remains the only layer on which signals can cross a macro column,
+so the macro grid keeps M6 at the previous 5.4 um pitch.
+
+Global routing of the last run's clock-tree database, with only the grid
+replaced, ended without overflow as before, after four extra iterations
+against five. The router saw 2% fewer resources on M5 and M7 and 7% more on
+M6.
+
+Bump feed points
+~~~~~~~~~~~~~~~~
+
+The feed points in the sign-off configuration follow the M9 straps. The
+floorplan stage writes them again from its database with scripts/bumps.tcl,
+which reads the pad lattice from the flow settings and stops if a pad whose
+centre lies in the core covers no M9 strap of its rail.
 
 Model accuracy
 --------------

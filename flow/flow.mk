@@ -61,10 +61,12 @@ $(FLOW_STAGE_DIR)/prec_slice.v: $(FLOW_STAMP_DIR)/synth
 	@grep -E "^synth:" $(FLOW_STAGE_DIR)/synth.log
 	@sed -n '/=== prec_slice ===/,/Chip area/p' $(FLOW_STAGE_DIR)/synth_stat.txt | grep -E " cells$$|Chip area"
 
-$(eval $(call flow_stamp,floorplan,$(FLOW_STAGE_DIR)/prec_slice.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call flow_stamp,floorplan,$(FLOW_STAGE_DIR)/prec_slice.v flow/floorplan.tcl flow/pdn.tcl scripts/bumps.tcl $(FLOW_COMMON)))
 $(FLOW_STAGE_DIR)/2_floorplan.odb: $(FLOW_STAMP_DIR)/floorplan
 	$(FLOW_ENV) /usr/bin/time -f "floorplan: %e s" $(OPENROAD_RUN) flow/floorplan.tcl > $(FLOW_STAGE_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/floorplan.log; exit 1)
 	@grep -E "^floorplan: (cells|die|rtn|[0-9])" $(FLOW_STAGE_DIR)/floorplan.log
+	$(FLOW_ENV) DB=$@ OUT=signoff/prec_slice.power.toml openroad -exit -no_init scripts/bumps.tcl > $(FLOW_STAGE_DIR)/bumps.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/bumps.log; exit 1)
+	@grep -E "^bumps:" $(FLOW_STAGE_DIR)/bumps.log
 
 $(eval $(call flow_stamp,scan,$(FLOW_STAGE_DIR)/2_floorplan.odb flow/scan.tcl $(FLOW_COMMON)))
 $(FLOW_STAGE_DIR)/3_scan.odb: $(FLOW_STAMP_DIR)/scan

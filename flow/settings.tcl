@@ -80,6 +80,12 @@ set station_input_delay {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Power grid
+# Bump lattice in die coordinates, a pad column and a pad row every 40 um for each rail
+set bump_pitch 40.0
+set bump_size 16.0
+set bump_origins {VDD {27.16 20.0} VSS {7.16 0.0}}
+
 # Pins
 set pin_pitch 0.192
 set rtn_layers {M5 M7}

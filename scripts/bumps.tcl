@@ -15,34 +15,59 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       lappend straps($name) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box xMax] - [$box xMin]) / double($dbu)}] \
         [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
   }
 }
 
-# Place 16 um pads on a 40 um lattice along each strap, VSS 20 um from VDD
-set pad 16.0
-set lattice 40.0
-set offsets {VDD 20.0 VSS 0.0}
+# Read the pad lattice
+source [file dirname [info script]]/../flow/settings.tcl
+set pad $bump_size
+set lattice $bump_pitch
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}] \
+  core_x1 core_y1 core_x2 core_y2
+
+# Feed each pad on the rail's M9 straps under it, one point a strap width along each strap
 set lines {}
 foreach rail {VDD VSS} {
-  if {[llength $straps($rail)] == 0} {
-    puts "bumps: FAIL, no M9 strap on $rail in $db_path"
-    exit 1
-  }
+  lassign [dict get $bump_origins $rail] x0 y0
   set points {}
-  foreach strap [lsort -real -index 0 $straps($rail)] {
-    lassign $strap x y_low y_high
-    for {set center [dict get $offsets $rail]} {$center - $pad / 2.0 < $y_high} {set center [expr {$center + $lattice}]} {
-      set low [expr {max($center - $pad / 2.0, $y_low + 0.5)}]
-      set high [expr {min($center + $pad / 2.0, $y_high - 0.5)}]
-      if {$high < $low} continue
-      foreach y [lsort -unique -real [list $low [expr {($low + $high) / 2.0}] $high]] {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+  set pads 0
+  for {set cx $x0} {$cx - $pad / 2.0 < $die_width} {set cx [expr {$cx + $lattice}]} {
+    for {set cy $y0} {$cy - $pad / 2.0 < $die_height} {set cy [expr {$cy + $lattice}]} {
+      set fed 0
+      foreach strap [lsort -real -index 0 $straps($rail)] {
+        lassign $strap x width y_low y_high
+        if {abs($x - $cx) > $pad / 2.0} continue
+        set low [expr {max($cy - $pad / 2.0 + $width / 2.0, $y_low + $width / 2.0)}]
+        set high [expr {min($cy + $pad / 2.0 - $width / 2.0, $y_high - $width / 2.0)}]
+        # Feed a pad that overlaps the strap's end by less than a strap width at the middle of the overlap
+        if {$high < $low} {
+          set low [expr {(max($cy - $pad / 2.0, $y_low) + min($cy + $pad / 2.0, $y_high)) / 2.0}]
+          if {$low <= $y_low || $low >= $y_high} continue
+          set high $low
+        }
+        set count [expr {int(ceil(($high - $low) / $width - 1e-6))}]
+        for {set k 0} {$k <= $count} {incr k} {
+          set y [expr {$count == 0 ? $low : $low + $k * ($high - $low) / $count}]
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+          incr fed
+        }
+      }
+      if {$fed > 0} {
+        incr pads
+      } elseif {$cx > $core_x1 && $cx < $core_x2 && $cy > $core_y1 && $cy < $core_y2} {
+        puts [format "bumps: FAIL, the %s pad at (%.2f, %.2f) lies over no M9 strap of %s in %s" $rail $cx $cy $rail $db_path]
+        exit 1
       }
     }
   }
-  puts "bumps: $rail [llength $straps($rail)] straps, [llength $points] feed points"
+  puts "bumps: $rail [llength $straps($rail)] straps, $pads pads, [llength $points] feed points"
   lappend lines "sources.$rail = \[\n  [join $points ",\n  "]\n\]"
 }
 
