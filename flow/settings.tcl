@@ -103,3 +103,31 @@ set thread_count 4
 set place_density 0.60
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *DC_ASAP7*}
 set slow_corner SS
+
+# Clock tree
+# Every register is three cells under the trunk: a group buffer or the gate over gates, a branch buffer or a gate,
+# and a leaf buffer. Sizes are counts of loads, spans the width plus height of their box in um.
+set clock_leaf_size 20
+set clock_leaf_span 30.0
+set clock_branch_size 6
+set clock_branch_span 40.0
+set clock_group_size 6
+set clock_group_span 40.0
+set clock_trunk_fanout 5
+set clock_trunk_quarter_span 120.0
+set clock_edge_limit 70.0
+set clock_repeater_distance 75.0
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set clock_branch_buffer BUFx8_ASAP7_75t_L
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Gates in LVT like the buffers, so that every level keeps its share of the insertion at each corner
+set clock_tree_gate ICGx4_ASAP7_75t_L
+set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# Slew at the slow corner on placement estimates, 10 ps under the 60 ps limit at TT to leave room for routing
+set clock_slew_target 50.0
+set clock_balance_tolerance 3.0
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 35.0
