@@ -319,7 +319,7 @@ axi_clk    port, divided by two from core_clk outside the block,         2.0 ns 
 axi_clk is a generated clock of core_clk in the constraints. The two clocks
 are timed against each other, so there is no asynchronous crossing. axi_clk
 must reach its port within 50 ps of the core_clk edge that it follows. The
-constraints model that window as early and late source latency on axi_clk,
+constraints add that window to the clock uncertainty between the two clocks,
 and the axi_clk tree is balanced to the core_clk tree's insertion delay.
 
 A command written over AXI reaches the core as a toggle, which the core
@@ -351,8 +351,79 @@ flop except the rst_sync stages is a scan flop (SDFHx1, inverting), in 8
 chains stitched by placement. Chains 0 to 6 hold core_clk flops and chain 7
 the axi_clk flops, so no chain mixes clocks. Synthesis inserts an ICG cell for
 every enabled register group, with SE tied to scan_en. Macro clock pins are
-not gated: the macros' own enables idle them, and their clock pins hang on
+not gated: the macros' own enables idle them, and each has a leaf buffer of
 the register tree. The rtn stations load every cycle and are not gated.
+
+Clock tree
+~~~~~~~~~~
+
+Both clock trees are built by the flow's own script rather than by the stock tree
+builder, so that gated and free registers see the same cells. Every register is
+three cells under its trunk: a group buffer, a branch buffer or clock gate, and a
+leaf buffer. A clock gate takes the place of the branch buffer of its registers,
+and the gate of the factor unit, which drives 23 further gates, takes the place
+of a group buffer. A trunk of equal depth carries each clock from repeaters at
+its pin to the group buffers. All tree cells, gates included, are LVT, so each
+level keeps its share of the insertion delay at every corner.
+
+=============  =====================================  ==========================================  =====
+level          cell                                   drives                                      cells
+=============  =====================================  ==========================================  =====
+pin            BUFx16f, two a clock                   one repeater every 75 um to the trunk       4
+trunk          BUFx12f, sized BUFx4 to BUFx24         five levels (core_clk), two (axi_clk)       50
+group          buffer, or the factor unit's gate      at most 6 branches within 40 um             76
+branch         buffer or gate, ICGx2 to ICGx5         at most 6 leaves within 40 um               267
+leaf           BUFx8, sized BUFx4 to BUFx24           at most 20 registers within 30 um, one      678
+                                                      macro clock pin, or one station row
+=============  =====================================  ==========================================  =====
+
+A span is the width plus the height of the box around the loads. A leaf of 20
+SDFHx1 clock pins (0.45 fF each) and about 60 um of wire at 0.17 fF/um loads its
+buffer with about 19 fF, which a BUFx8 drives with 38 ps of slew at the slow
+corner. A gate drives at most six leaf buffers of 0.8 fF within 40 um, about
+13 fF. An ICGx1 would give 146 ps of slew at 10 fF, so the gates are resized to
+ICGx2 to ICGx5. A gate whose registers spread over more than one branch is
+cloned. Each clone shares the gate's ENA and SE nets and sits in the middle of
+its own leaves, and the 150 clock gates of the netlist become 218. A macro clock
+pin loads about 25 fF, as much as a full leaf, so each of the 34 has a leaf
+buffer of its own beside the pin. Any edge longer than 70 um gets repeaters.
+Only the axi_clk reset synchronizer, next to its pin and about 115 um from its
+trunk, needs one.
+
+After the tree is placed, each cell is sized from the root down, so that the
+mean arrival of the sinks under it matches the clock's mean within 3 ps. Only
+sizes that keep the slew at the cell's loads and at its driver's loads within
+50 ps at the slow corner are used. That is 10 ps under the 60 ps limit at
+typical, which leaves room for routing. axi_clk has two trunk levels to the five
+of core_clk, so five delay buffers at the top of its trunk bring its mean
+insertion to that of core_clk, as its port timing requires.
+
+Each row of a return-link station has a leaf of its own, driven from the
+corridor's west edge, and all rows of one station hang on one branch buffer. Any
+two flops of a station, and so the two ends of every scan link inside it, share
+every cell above their leaf buffers, and the leaves carry the same loads. A
+direct QN to SI link then keeps about 20 ps of hold slack at the fast corner
+with no delay cell, so the station slots and the two-cycle return link are
+unchanged.
+
+The figures below are for the tree after timing repair, with placement
+estimates (M5 wires). Routing adds spread. You can compare them with the port
+limits of 50 ps for core_clk and 100 ps for axi_clk (5% of the period) and with
+the 60 ps slew limit at typical.
+
+======  ===============  ===============  ===============  ===============  ===============  ==========
+corner  core_clk mean    core_clk range   port registers,  axi_clk mean     port registers,  worst slew
+        insertion (ps)   (ps)             core_clk (ps)    insertion (ps)   axi_clk (ps)     (ps)
+======  ===============  ===============  ===============  ===============  ===============  ==========
+SS      339              306 to 350       10.4             342              5.5              49.8
+TT      253              229 to 261       8.1              255              4.2              42.8
+FF      204              185 to 214       9.3              206              4.4              42.1
+======  ===============  ===============  ===============  ===============  ===============  ==========
+
+The port register columns give the largest distance of a register on a port
+path (814 on core_clk, 357 on axi_clk) from the clock's mean register arrival.
+The slew column covers every clock pin, buffers, gates, registers and macros
+alike. The worst station scan link has 21.1 ps of hold slack at the fast corner.
 
 Floorplan
 ---------
