@@ -40,11 +40,12 @@ fourstate:
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(FLOW_STAGE_DIR)/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Full rebuild to GDS, sign-off and the project's own checks of the final layout
-signoff: gds final
+# Full rebuild to GDS, hand-off views, sign-off and the project's own checks of the final layout
+# SIGNOFF_ARGS passes options such as --record or --release to the sign-off run.
+signoff: gds final handoff
 	@failed=0; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/prec_slice || failed=1; \
-	for check in clock-report scan-shift pin-order flow-check bus-plan fourstate; do \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/prec_slice $(SIGNOFF_ARGS) || failed=1; \
+	for check in clock-report scan-shift pin-order flow-check final-vt-mix bus-plan fourstate; do \
 	  echo "make signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; failed=1; }; \
 	done; \

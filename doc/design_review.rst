@@ -189,3 +189,79 @@ These cases were found by reading the plan and the requirements.
        chan_in_last set. Ingest then discards only the end of an old set
        and that word.
      - ``test=resets``: flush word after a core reset, first set used.
+
+Closure review
+--------------
+
+These cases were found in the second sign-off run of the routed design and in
+the reports behind it. They change the clock structure, the power grid and the
+routing of the return link, so they were worked through against the plan in
+the same way before the flow changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR18
+     - stn1_q[154] and stn1_q[155] follow each other in a scan chain, with
+       QN wired straight to SI, but sit on leaves of different branches about
+       80 ps apart at SS. At FF the link misses hold by up to 25.6 ps, and
+       the frozen station rows leave no room for a delay cell.
+     - high
+     - Each station row has a leaf of its own and all rows of a station hang
+       on one branch buffer, so both ends of every link share every cell
+       above the leaf. The station slots and the two-cycle return link are
+       unchanged.
+     - Sign-off slack, hold in func and shift at FF, and the ECO stage's
+       report.
+   * - DR19
+     - In shift, prec_out_ready reaches the status event register 24.8 ps
+       inside its hold window at SS. The flow repaired hold with the
+       functional constraints only, and with the kit's clock-gate views
+       OpenSTA passes no clock edge when SE is 1, so it did not see the
+       gated registers in shift at all.
+     - medium
+     - Hold is repaired in shift mode after the tree and in the ECO stage,
+       and the flow reads the sequential libraries without the clock gates'
+       when condition, as sign-off does.
+     - Sign-off slack, hold in shift at SS, TT and FF.
+   * - DR20
+     - bank_wr_data[42] sits behind a clock gate that the stock tree builder
+       balanced coarsely against the ungated registers, and is clocked 71 ps
+       before the mean of the port registers at SS. Its port budget counts
+       from that mean.
+     - high
+     - A scripted tree: an equal-depth trunk and three levels under it for
+       every register, gated or not, with each cell sized so that the mean
+       arrival under it matches the clock's mean.
+     - Sign-off clocks, port skew at SS, TT and FF.
+   * - DR21
+     - The crossbar's rest registers hang on one leaf net 92 um long with 16
+       clock pins, behind a clock gate that placement left at its enable
+       logic. Their clock pins see 113.5 ps of slew at TT against 60 ps.
+     - high
+     - Leaves of at most 20 registers within 30 um, clock gates moved to
+       their leaves, resized and cloned where their registers spread wider
+       than one branch.
+     - Sign-off clocks, clock-pin slew at TT.
+   * - DR22
+     - The bank pair east of the last VSS pad column draws 24 mA through the
+       M8 mesh of 1.6 um straps on a 40 um pitch. The static drop reaches
+       7.6% on VDD and 7.3% on VSS against 3%.
+     - high
+     - The grid is sized from a drop budget per segment: an M8 sheet of
+       2.0 um straps on a 6 um pitch per rail, M9 under each pad and a denser
+       macro grid. The bump sites are unchanged.
+     - Sign-off ir on each rail.
+   * - DR23
+     - The router takes M3, the lowest vertical layer, for the return link:
+       30.5 mm of its 47 mm run on M3, and 28% on the planned M5 and M7.
+     - medium
+     - M3 is blocked over the corridor outside the station rows, so the
+       return link runs north to south on M5 and M7 there.
+     - ``make bus-plan`` on the final layout.
