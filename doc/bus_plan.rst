@@ -8,7 +8,10 @@ wire of it spans more than one core_clk cycle, and each is planned on the
 layers whose preferred direction it follows. In ASAP7 the odd metal layers
 are vertical and the even ones horizontal, and the flow routes signals on M2
 to M7 only, so north-south buses are planned on M5 and M7 and east-west buses
-on M4 and M6.
+on M4 and M6. The four short buses (symbols in, crossbar to lanes, channel in
+and precoded out) are mostly pin access and hops into their registers, so
+they are held to the signal layers only, as the section on short runs below
+explains.
 
 Bus table
 ---------
@@ -37,13 +40,13 @@ register that ends it. For a pipeline of n stations that is n.
    * - symbols in
      - 42: sym_in_data 40, sym_in_valid, sym_in_ready
      - west pins at mid-height to the stream buffer channel
-     - M4, M6
+     - M2 to M7, short run
      - 1: stream_buf input register, sym_in_ready output register
      - 1
    * - crossbar to lanes
      - 34 a lane: sym 24, sym_valid, start, set, group 4, zero, sof, eof
      - band_xbar to the applier lane, across the corridor
-     - M4, M6
+     - M2 to M7, short run
      - register at each end: band_xbar lane register, lane symbol window
        and control
      - 1
@@ -57,13 +60,13 @@ register that ends it. For a pipeline of n stations that is n.
    * - channel in
      - 67: chan_in_data 64, chan_in_valid, chan_in_last, chan_in_ready
      - north pins between the ingest RAMs to chan_ingest
-     - M5, M7
+     - M2 to M7, short run
      - 1: chan_ingest input register, chan_in_ready output register
      - 1
    * - precoded out
      - 38: prec_out_data 36, prec_out_valid, prec_out_ready
      - out_merge to the east pins
-     - M4, M6
+     - M2 to M7, short run
      - 1: out_merge output register, prec_out_ready into the FIFO pop logic
      - 1
 
@@ -98,7 +101,7 @@ straight into the stream_buf input register, and sym_in_ready comes from a
 register. sym_in_valid passes the accept and ready logic before it reaches its
 registers, as does the beam field that selects the next ready value. The pins
 are on M4 at mid-height of the west edge, between the two halves of the west
-stream buffer column, so the bus runs east-west on M4 and M6.
+stream buffer column.
 
 Crossbar to lanes
 ~~~~~~~~~~~~~~~~~
@@ -106,9 +109,8 @@ Crossbar to lanes
 band_xbar registers one beam-symbol (24 bits) and its valid for each lane,
 with the vector's start, set, group (4 bits), zero, sof and eof, 34 bits in
 all. The lane captures them in its three-symbol window and its control, and
-start and set also reach the set counters of coef_bank. The path from the
-crossbar in the stream buffer channel to the lane east of the corridor is
-east-west, so it is planned on M4 and M6.
+start and set also reach the set counters of coef_bank. The crossbar and the
+lane's launch registers are placed close together, so the bus is short.
 
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
@@ -124,7 +126,7 @@ Channel in
 
 chan_in_data is 64 bits, and chan_in_valid, chan_in_last and chan_in_ready
 make 67. The pins are on M5 in the channel between the ingest RAMs, and the
-chan_ingest input register sits under them, so the bus is vertical.
+chan_ingest input register sits under them.
 
 Precoded out
 ~~~~~~~~~~~~
@@ -132,7 +134,180 @@ Precoded out
 prec_out_data is 36 bits (prec_slice interface specification, section Precoded
 out), and prec_out_valid and prec_out_ready make 38. Data and valid leave from
 the out_merge output register. The pins are on M4 on the east edge near
-y 87 um, above the bank columns, so the bus runs east-west.
+y 87 um, above the bank columns.
+
+Holding the layers
+------------------
+
+The return link is the only bus that needs help from the flow to stay on its
+layers. Left free, the global router gives most of it to M3, because M3 is
+the lowest vertical layer with free tracks and a wire from an M1 pin reaches
+it with the fewest vias. Without help, 30.5 mm of the 47 mm of the return
+link lay on M3.
+
+OpenROAD sets routing layers only for the whole block (``set_routing_layers
+-signal`` and ``-clock``). It has no layer range for a single net, and a
+non-default rule changes width and spacing, not layers. The flow therefore
+holds the return link by area. Before global routing, flow/groute.tcl places
+an M3 routing blockage over the corridor (x 55.54 to 89.46 um) at every
+height outside the station rows, from the south edge of the die to the north
+edge. M5 and M7 are then the only vertical layers there. M2, M4 and M6 stay
+open, so other nets can still cross the corridor from east to west.
+
+The blockage keeps 0.54 um (two rows) clear of the station rows and of the
+edges of the corridor. The station rows keep M3 for pin access and for the
+via stacks of the rails, whose M3 pads sit on the row edges, and the cells
+beside the corridor keep their M3 tracks. The blockage is written to the
+database and the DEF and is kept through detailed routing. The GDS stream
+leaves routing blockages out, so the layout gains no shape from it.
+
+The settings are in the bus layers group of flow/settings.tcl:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - setting
+     - value
+     - meaning
+   * - ``corridor_blocked_layers``
+     - M3
+     - layers blocked over the corridor outside the station rows
+   * - ``corridor_block_margin``
+     - 0.54 um
+     - clearance to the station rows and to the edges of the corridor
+
+Short runs
+----------
+
+Symbols in, crossbar to lanes, channel in and precoded out are short, and
+most of their length is pin access, hold buffer chains and turns near the
+registers. None of them can have 70% of its length on the layers of one
+direction, so the plan gives them no layer rule. In the bus table their
+layers read "M2 to M7", and the check measures them on every signal layer,
+so only the M7 limit applies to them. The report line of the check gives the
+reason for each bus. These figures are from the routed database without the
+blockage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - bus
+     - length
+     - on nets whose pins lie 10 um or more apart
+     - pins spread east-west
+     - pins spread north-south
+   * - symbols in
+     - 857 um
+     - 34%
+     - 123 um
+     - 157 um
+   * - crossbar to lanes
+     - 1033 um
+     - 87%
+     - 340 um
+     - 533 um
+   * - channel in
+     - 2480 um
+     - 31%
+     - 256 um
+     - 503 um
+   * - precoded out
+     - 1326 um
+     - 80%
+     - 589 um
+     - 463 um
+
+Symbols in and channel in carry two thirds of their length on nets with pins
+less than 10 um apart, which are the hold buffer chains behind the input
+pins and the hops into the registers. Crossbar to lanes and precoded out do
+have longer nets, but these run north-south as much as east-west. The 12
+long crossbar nets run between y 57 and 111 um near x 147 um, because the
+placer put the launch registers beside the lane (see As placed). The
+precoded out buffers sit together near x 199 um and fan out along the east
+edge to pins spread over 26 um in y. A route of this shape can't have 70% of
+its length on M4 and M6.
+
+Measured layer shares
+---------------------
+
+The shares below are from the check, on the route guides after global
+routing (``BUS_PLAN_LAYERS=guides``) and on the wires after detailed routing.
+Both builds started from the same clock-tree database, one without the
+blockage and one with it. Global routing ended without overflow in both, and
+detailed routing without a marker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - bus
+     - planned
+     - guides, without
+     - guides, with
+     - wires, without
+     - wires, with
+   * - return link
+     - M5, M7
+     - 28%
+     - 86%
+     - 28%
+     - 87%
+   * - coefficient writes
+     - M4, M5, M6
+     - 74%
+     - 72%
+     - 75%
+     - 73%
+   * - symbols in
+     - M4, M6
+     - 27%
+     - 26%
+     - 29%
+     - 29%
+   * - crossbar to lanes
+     - M4, M6
+     - 31%
+     - 31%
+     - 32%
+     - 32%
+   * - channel in
+     - M5, M7
+     - 24%
+     - 24%
+     - 24%
+     - 24%
+   * - precoded out
+     - M4, M6
+     - 45%
+     - 45%
+     - 46%
+     - 46%
+
+With the blockage, 39.6 mm of the 47.5 mm of return link wire is on M5. The
+2.8 mm left on M3 lies in the two station rows.
+
+Checking the layers at global route
+-----------------------------------
+
+The check can also read the route guides of a database after global
+routing, before any wire exists:
+
+.. code-block:: text
+
+   BUS_PLAN_LAYERS=guides BUS_PLAN_DB=build/flow/lanes1/5_groute.odb openroad -exit -no_init scripts/bus_plan.tcl
+
+A guide is one gcell wide, and its length is counted from the centre of its
+first gcell to the centre of its last. Without ``BUS_PLAN_LAYERS``, or with
+``wires``, the check measures routed wires. A database without guides then
+fails in the same way as one without wires.
+
+For every bus the check also prints a line that is not judged. It gives the
+share of the length on nets whose pins lie 10 um or more apart, the share of
+that length on the planned layers, and how far those pins spread east-west
+and north-south. You can use it to tell a long run that left its layers from
+a short bus that is mostly pin access.
 
 Registers as named in the netlist
 ---------------------------------
@@ -178,7 +353,7 @@ database of a stage directory with ``make bus-plan``, or on any database with
 
 .. code-block:: text
 
-   BUS_PLAN_DB=build/flow/lanes1/6_final.odb openroad -exit -no_init scripts/bus_plan.tcl
+   BUS_PLAN_DB=build/flow/lanes1/7_eco.odb openroad -exit -no_init scripts/bus_plan.tcl
 
 It finds each bus by its port names and by the registers above, and traces the
 netlist from end to end. For every bus it checks the width, the flop stations

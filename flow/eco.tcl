@@ -52,7 +52,7 @@ proc save_views {path} {
 }
 
 # Leave the database as it is when nothing is violated
-if {$hold_before >= 0.0 && $electrical_before == 0} {
+if {$hold_before >= 0.0 && $setup_before >= 0.0 && $electrical_before == 0} {
   save_views $::env(ECO_OUT)
   file copy -force $::env(ECO_SPEF) $stage_dir/$eco.spef
   puts "$eco: nothing to repair"
@@ -81,6 +81,8 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $place_dont_use
 repair_design
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_buffer_percent 1
 repair_timing -hold -hold_margin 4 -setup_margin 0 -max_buffer_percent 2
 
 # Legalize the new and resized cells only
@@ -127,7 +129,8 @@ dict for {name net} $touched {
 puts "$eco: $added cells added, $resized resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/${eco}_congestion.rpt
 
-# Route the changed nets
+# Route the changed nets with up to 8 threads, pinned as in the main route
+set_thread_count 8
 detailed_route -output_drc $report_dir/${eco}_drc.rpt -droute_end_iter 64 -verbose 1
 set markers 0
 if {[file exists $report_dir/${eco}_drc.rpt]} {

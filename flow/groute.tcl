@@ -19,6 +19,41 @@ set_dont_use $place_dont_use
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set start [clock seconds]
 
+# Hold the return link to M5 and M7 in the corridor
+# Left free, the router takes M3, the lowest vertical layer, for most of the bus. M3 is blocked over the corridor
+# outside the station rows, which stay open for pin access, and the blockage is kept through detailed route.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($corridor_block_margin * $dbu)}]
+set corridor_x1 [expr {round([lindex $corridor 0] * $dbu) + $margin}]
+set corridor_x2 [expr {round([lindex $corridor 1] * $dbu) - $margin}]
+set bands {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $corridor_x1 && [$box xMin] < $corridor_x2} {
+    lappend bands [list [$box yMin] [$box yMax]]
+  }
+}
+set spans {}
+set low [[$block getDieArea] yMin]
+foreach band [lsort -integer -index 0 $bands] {
+  lassign $band y1 y2
+  if {$y1 - $margin > $low} {
+    lappend spans [list $low [expr {$y1 - $margin}]]
+  }
+  set low [expr {max($low, $y2 + $margin)}]
+}
+lappend spans [list $low [[$block getDieArea] yMax]]
+foreach layer_name $corridor_blocked_layers {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach span $spans {
+    odb::dbObstruction_create $block $layer $corridor_x1 [lindex $span 0] $corridor_x2 [lindex $span 1]
+  }
+}
+puts [format "groute: %s blocked at x %.2f to %.2f um, y %s" [join $corridor_blocked_layers /] \
+  [expr {$corridor_x1 / double($dbu)}] [expr {$corridor_x2 / double($dbu)}] \
+  [join [lmap span $spans {format "%.2f to %.2f" [expr {[lindex $span 0] / double($dbu)}] [expr {[lindex $span 1] / double($dbu)}]}] ", "]]
+
 # Route signals on M2 to M7, leaving M8 and M9 to the supply mesh
 # M2 and M3 carry the pin access and the rails' vias, so they get more of their tracks held back.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -37,14 +72,29 @@ check_antennas -report_file $report_dir/groute_antennas.rpt
 
 # Repair slew and timing on routed wires, setup at the slow corner and hold at both
 report_corners groute_before_repair $report_dir/groute_before_repair_slack.txt
-global_route -start_incremental
 repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_incremental_congestion.rpt
+
+# Route every net again
+# The incremental reroute stops on this tree with an edge usage below zero (GRT-0229), and a full global
+# route takes under a minute here.
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/groute_incremental_congestion.rpt
 puts "groute: repaired after [expr {[clock seconds] - $start}] s"
+
+# Repair once more on the new route
+# The route after legalization is not the one that the first repair saw, and it can send nets that cross the
+# bank columns on M6 round the macros.
+estimate_parasitics -global_routing
+report_corners groute_first_pass $report_dir/groute_first_pass_slack.txt
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 10
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/groute_incremental_congestion.rpt
+puts "groute: repaired again after [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
 global_connect

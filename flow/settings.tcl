@@ -95,6 +95,11 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_only_layers {M8 M9}
 
+# Bus layers
+set corridor_blocked_layers {M3}
+# Two rows clear of the station rows and the corridor's edges, so the rails' via stacks and the next cells keep their M3
+set corridor_block_margin 0.54
+
 # Scan
 set scan_flop SDFHx1_ASAP7_75t_R
 

@@ -72,11 +72,17 @@ foreach inst $synchronizers {
 # Cut the core_clk serpentine into equal chains, and give axi_clk the last one
 set core_order [serpentine [dict get $domains core_clk]]
 set total [llength $core_order]
+# A chain never ends on a return-link station flop, whose output net is frozen and could not be buffered out
+# to the scan_out pin, so a cut that lands in a station moves on to the next free flop.
 set chains {}
+set first 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  while {$chain < $core_chains - 1 && [[lindex $core_order $last] getPlacementStatus] eq "FIRM"} {
+    incr last
+  }
   lappend chains [lrange $core_order $first $last]
+  set first [expr {$last + 1}]
 }
 lappend chains [serpentine [dict get $domains axi_clk]]
 

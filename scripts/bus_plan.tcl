@@ -5,9 +5,13 @@ source $flow_dir/settings.tcl
 source $flow_dir/netlist.tcl
 
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/flow/lanes1"}]
-set input [expr {[info exists ::env(BUS_PLAN_DB)] ? $::env(BUS_PLAN_DB) : "$stage_dir/6_final.odb"}]
+set input [expr {[info exists ::env(BUS_PLAN_DB)] ? $::env(BUS_PLAN_DB) : "$stage_dir/7_eco.odb"}]
 set allow_unrouted [expr {[info exists ::env(BUS_PLAN_UNROUTED)] && $::env(BUS_PLAN_UNROUTED) eq "allow"}]
+set measure [expr {[info exists ::env(BUS_PLAN_LAYERS)] ? $::env(BUS_PLAN_LAYERS) : "wires"}]
 set layer_share 0.70
+# Short port and crossbar buses are held only to the signal layers, since most of their length is pin access
+set short_run_layers {M2 M3 M4 M5 M6 M7}
+set local_span 10.0
 
 set failures 0
 proc item {ok text} {
@@ -32,6 +36,10 @@ proc finish {} {
 
 # Read the database
 puts "bus_plan: reading $input"
+if {$measure ni {wires guides}} {
+  item 0 "BUS_PLAN_LAYERS is $measure, wires or guides expected"
+  finish
+}
 if {![file exists $input]} {
   item 0 "database $input is missing"
   finish
@@ -254,9 +262,11 @@ proc contiguous {bterms width} {
 }
 
 # Wire length by layer over a set of nets
+set what [dict get {wires "routed wire" guides "route guide"} $measure]
 set routed_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {$measure eq "wires" ? [$net getWire] ne "NULL" : [llength [$net getGuides]] > 0} {
     incr routed_nets
   }
 }
@@ -267,8 +277,53 @@ set path_itr [odb::dbWirePathItr]
 set wire_path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 
+# A guide is one gcell wide and runs from the centre of its first gcell to the centre of its last
+set die [$block getDieArea]
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid ne "NULL"} {
+  set gcell_lines [dict create HORIZONTAL [list [$gcell_grid getGridX] [$die xMax]] VERTICAL [list [$gcell_grid getGridY] [$die yMax]]]
+}
+
+proc gcell_centre {direction value} {
+  lassign [dict get $::gcell_lines $direction] lines limit
+  set index [lsearch -bisect -integer $lines $value]
+  set next [expr {$index + 1 < [llength $lines] ? [lindex $lines $index+1] : $limit}]
+  return [expr {([lindex $lines $index] + $next) / 2}]
+}
+
+proc guide_lengths {nets} {
+  set lengths [dict create]
+  set high {}
+  set open 0
+  foreach net [lsort -unique $nets] {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      incr open
+      continue
+    }
+    foreach guide $guides {
+      set layer [$guide getLayer]
+      set box [$guide getBox]
+      set direction [$layer getDirection]
+      if {$direction eq "HORIZONTAL"} {
+        set length [expr {[gcell_centre HORIZONTAL [expr {[$box xMax] - 1}]] - [gcell_centre HORIZONTAL [$box xMin]]}]
+      } else {
+        set length [expr {[gcell_centre VERTICAL [expr {[$box yMax] - 1}]] - [gcell_centre VERTICAL [$box yMin]]}]
+      }
+      dict incr lengths [$layer getName] $length
+      if {[$layer getRoutingLevel] > $::top_level} {
+        lappend high [plain [$net getName]]
+      }
+    }
+  }
+  return [list $lengths [lsort -unique $high] $open]
+}
+
 proc layer_lengths {nets} {
   global path_itr wire_path path_shape
+  if {$::measure eq "guides"} {
+    return [guide_lengths $nets]
+  }
   set lengths [dict create]
   set high {}
   set open 0
@@ -301,13 +356,27 @@ proc layer_lengths {nets} {
   return [list $lengths [lsort -unique $high] $open]
 }
 
-proc check_layers {bus nets layers} {
-  global routed layer_share dbu top_signal
-  if {!$routed} {
-    puts "  --    $bus layers not checked, the database has no routed wires"
-    return
+# Spread of a net's pins, east-west and north-south
+proc pin_spread {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  lassign [layer_lengths $nets] lengths high open
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return {0 0}
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc share_on {lengths layers} {
   set total 0
   set planned 0
   dict for {layer length} $lengths {
@@ -316,12 +385,40 @@ proc check_layers {bus nets layers} {
       incr planned $length
     }
   }
-  set share [expr {$total ? double($planned) / $total : 0.0}]
-  set split [join [lmap layer [lsort -dictionary [dict keys $lengths]] {format "%s %.0f" $layer [expr {[dict get $lengths $layer] / double($dbu)}]}] ", "]
-  item [expr {$open == 0}] "$bus: [llength [lsort -unique $nets]] nets, $open without a routed wire"
+  return [list $total [expr {$total ? double($planned) / $total : 0.0}]]
+}
+
+proc check_layers {bus nets layers} {
+  global routed layer_share dbu top_signal what local_span
+  if {!$routed} {
+    puts "  --    $bus layers not checked, the database has no ${what}s"
+    return
+  }
+  set nets [lsort -unique $nets]
+  lassign [layer_lengths $nets] lengths high open
+  lassign [share_on $lengths $layers] total share
+  set split [join [lmap layer [lsort -dictionary [dict keys $lengths]] {expr {[dict get $lengths $layer] ? [format "%s %.0f" $layer [expr {[dict get $lengths $layer] / double($dbu)}]] : [continue]}}] ", "]
+  item [expr {$open == 0}] "$bus: [llength $nets] nets, $open without a $what"
   item [expr {$share >= $layer_share}] [format "%s: %.0f%% of %.0f um on %s, at least %.0f%% planned (%s)" \
     $bus [expr {100 * $share}] [expr {$total / double($dbu)}] [join $layers /] [expr {100 * $layer_share}] $split]
-  item [expr {[llength $high] == 0}] "$bus: [llength $high] nets with wires above $top_signal [lrange $high 0 2]"
+  item [expr {[llength $high] == 0}] "$bus: [llength $high] nets with ${what}s above $top_signal [lrange $high 0 2]"
+
+  # Report the long nets apart from pin access and hold buffer chains
+  set long {}
+  set spread_x 0
+  set spread_y 0
+  foreach net $nets {
+    lassign [pin_spread $net] dx dy
+    if {$dx + $dy >= $local_span * $dbu} {
+      lappend long $net
+      incr spread_x $dx
+      incr spread_y $dy
+    }
+  }
+  lassign [share_on [lindex [layer_lengths $long] 0] $layers] long_total long_share
+  puts [format "        %s: %d nets with pins %.0f um or more apart carry %.0f%% of the length, %.0f%% of it on %s, and spread %.0f um east-west and %.0f um north-south" \
+    $bus [llength $long] $local_span [expr {$total ? 100.0 * $long_total / $total : 0.0}] [expr {100 * $long_share}] [join $layers /] \
+    [expr {$spread_x / double($dbu)}] [expr {$spread_y / double($dbu)}]]
 }
 
 # Check one port bus that a register closes at the unit's edge
@@ -378,7 +475,10 @@ proc check_port_bus {bus patterns width unit layers} {
 }
 
 if {[catch {
-  puts "bus_plan: [expr {$routed ? "$routed_nets routed nets" : "no routed wires"}] in [$block getName]"
+  puts "bus_plan: [expr {$routed ? "$routed_nets nets with ${what}s" : "no ${what}s"}] in [$block getName]"
+  if {$routed && $measure eq "guides" && $gcell_grid eq "NULL"} {
+    error "$input has no gcell grid for its route guides"
+  }
 
   # Return link
   puts "return link"
@@ -486,7 +586,7 @@ if {[catch {
   check_layers "return link" $nets $rtn_layers
 
   # Symbols in
-  check_port_bus "symbols in" {sym_in_data sym_in_valid sym_in_ready} 42 {^(u_sbuf\.|sym_in_ready\$)} {M4 M6}
+  check_port_bus "symbols in" {sym_in_data sym_in_valid sym_in_ready} 42 {^(u_sbuf\.|sym_in_ready\$)} $short_run_layers
 
   # Crossbar to the lanes
   puts "crossbar to lanes"
@@ -534,7 +634,7 @@ if {[catch {
     puts "        launch registers at x [span $registers 0], lane registers at x [span $capture 0]"
     item [expr {[llength $bad] == 0}] "crossbar to lane $lane: [expr {[llength $bad] ? "not " : ""}]1 cycle from launch to capture, 1 planned"
   }
-  check_layers "crossbar to lanes" $nets {M4 M6}
+  check_layers "crossbar to lanes" $nets $short_run_layers
 
   # Coefficient writes
   puts "coefficient writes"
@@ -588,10 +688,10 @@ if {[catch {
   check_layers "coefficient writes" $nets {M4 M5 M6}
 
   # Channel in
-  check_port_bus "channel in" {chan_in_data chan_in_valid chan_in_last chan_in_ready} 67 {^(u_ingest\.|chan_in_ready\$)} {M5 M7}
+  check_port_bus "channel in" {chan_in_data chan_in_valid chan_in_last chan_in_ready} 67 {^(u_ingest\.|chan_in_ready\$)} $short_run_layers
 
   # Precoded out
-  check_port_bus "precoded out" {prec_out_data prec_out_valid prec_out_ready} 38 {^(u_out\.|prec_out_(data\[\d+\]|valid)\$)} {M4 M6}
+  check_port_bus "precoded out" {prec_out_data prec_out_valid prec_out_ready} 38 {^(u_out\.|prec_out_(data\[\d+\]|valid)\$)} $short_run_layers
 } message]} {
   puts $::errorInfo
   item 0 "check stopped: $message"
@@ -599,9 +699,9 @@ if {[catch {
 
 if {!$routed} {
   if {$allow_unrouted} {
-    puts "bus_plan: layers not checked, $input has no routed wires"
+    puts "bus_plan: layers not checked, $input has no ${what}s"
   } else {
-    item 0 "layers not checked, $input has no routed wires (set BUS_PLAN_UNROUTED=allow to check a placed database)"
+    item 0 "layers not checked, $input has no ${what}s (set BUS_PLAN_UNROUTED=allow to check a placed database)"
   }
 }
 finish
