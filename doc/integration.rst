@@ -67,21 +67,176 @@ the same x window and the same bit order, so slices and the demodulator can
 abut. It takes exactly two core_clk cycles from edge to edge and keeps passing
 through every reset of the slice.
 
+=========  =====  ======  ====================  ===========================
+bus        edge   bits    window x (um)         layers
+=========  =====  ======  ====================  ===========================
+rtn_in     north  320     57.120 to 87.776      M5 for even bits, M7 for odd
+rtn_out    south  320     57.120 to 87.776      M5 for even bits, M7 for odd
+=========  =====  ======  ====================  ===========================
+
+Each rtn_out bit lies exactly under the rtn_in bit of the same index, a pair
+of bits every 0.192 um, in bit order from west to east. Inside the block the
+bus runs down the corridor between x 55 and 90 um on M5 and M7.
+
 Power
 -----
 
-Supply pins VDD and VSS are on M9. The block's static drop is judged from
-bump sites: 16 um pads on a 40 um lattice for each rail, VSS offset by 20 um
-from VDD. The macros carry no power data, so their power is taken as the
+Supply pins VDD and VSS are on M9, four 2.0 um straps under each column of
+pads. The block's static drop is judged from bump sites: 16 um pads on a
+40 um lattice for each rail, VSS offset by 20 um from VDD. In die coordinates
+the VDD pads are centred at x = 27.16 + 40i um and y = 20 + 40j um, and the
+VSS pads at x = 7.16 + 40i um and y = 40j um. Place the bumps there, or feed
+the M9 straps at least as densely. The chip's own drop from the bumps to the
+package adds to the block's, so the two levels share the 3% limit. The macros carry no power data, so their power is taken as the
 full-load estimates of 4 mW for each fakeram_256x64, 3 mW for each
 fakeregfile_128x64 and 2 mW for each fakeregfile_64x64. Every figure that
 rests on these abstract macro models is an estimate.
 
+Keep-outs
+---------
+
+The block needs no halo of its own. Its cells sit inside a core margin of
+2.16 um, with tap cells at every row end, and its pins lie on the die edge.
+The abstract obstructs M1 to M7 over the whole die and lists the block's M8
+supply straps one by one, so your M8 can pass between them but never across
+them. Do not route over the block on M9, which carries its supply pins. Keep
+your wires at the technology's spacing from the pin shapes on the edges, which
+are on M4 on the east and west edges and on M5 and M7 on the north and south
+edges.
+
 Scan
 ----
 
-Scan is full, in 8 chains. Chains 0 to 6 hold core_clk flops and chain 7 the
-axi_clk flops. scan_en must be 0 in functional mode. The scan flops are
-inverting (SDFHx1), so a chain inverts at every stage. The flow writes each
-chain's order beside the routed database (scan_chains.txt), and the pin-order
-files list the pins of each edge in order.
+Scan is full, in 8 chains. Chains 0 to 6 hold core_clk flops (about 880 to
+950 each) and chain 7 the 357 axi_clk flops. scan_en must be 0 in functional
+mode. The scan flops are inverting (SDFHx1), so a chain inverts at every
+stage. The chains are cut by location, and a cut never falls inside a
+return-link station. The flow writes each chain's order beside the routed
+database (scan_chains.txt), and ``make scan-shift`` shifts a pattern through
+every chain of the final netlist.
+Hand-off views
+--------------
+
+You integrate prec_slice from the views listed below. ``make handoff`` builds
+them from the final routed database (7_eco.odb, with 7_eco.gds beside it) into
+build/handoff in about six minutes. The abstract, the three timing models and
+the pin-order file are committed under views/, and ``make handoff-views``
+copies a fresh build there. Each committed view names its generator and its
+source database in its first line, and sign-off compares the committed views
+with a fresh build.
+
+=================================  ================================================
+file                               contents and source
+=================================  ================================================
+prec_slice.gds                     layout, the flow's merged GDS of the database
+prec_slice.lef (committed)         abstract, written by write_abstract_lef
+prec_slice_CORNER.lib (committed)  timing model of mode func at SS, TT and FF
+prec_slice.v                       netlist with scan, without fill and tap cells
+prec_slice_CORNER.spef             parasitics, one extraction for every corner
+prec_slice_MODE_CORNER.sdc         constraints of func and shift at each corner
+prec_slice.pins (committed)        pin order by edge, from scripts/pin_order.tcl
+=================================  ================================================
+
+After a new final database, run ``make handoff-views``, which builds and
+checks every view first, and commit the views together with the layout they
+came from. To hand off another database, set HANDOFF_DB and HANDOFF_GDS on the
+make command line.
+
+Abstract
+~~~~~~~~
+
+The abstract is 202.014 x 136.080 um, the die of the block. Each of the 914
+signal ports is a pin on the layer of its port shape (M4 on the east and west
+edges, M5 and M7 on the north and south edges). VDD and VSS are five M9 straps
+each, 1.6 um wide. M1 to M7 are obstructed over the whole block. M8 carries only
+the block's own supply straps, which are listed as obstructions one by one, so
+your M8 can pass between them but never across them. The build compares the
+abstract with the database in size, pins, directions, layers, supply pins and
+obstructions, and fails on any difference.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by write_timing_model in an OpenROAD session that loads
+only its own corner, from the routed netlist with its extracted parasitics and
+the functional constraints of that corner. With several corners loaded in one
+session, the fast model would take the slow corner's clock-to-output delays and
+hide hold misses at the top.
+
+The constraints are read without set_driving_cell, because write_timing_model
+counts a port's driving cell into every arc. At SS the BUFx4 on core_clk would
+add 35 ps to each clock-to-output arc. The models therefore see a sharp edge at
+every port, and your own cells drive the ports. The models carry no clock
+uncertainty either, so the top's own uncertainty is the only one on their arcs.
+VDD and VSS are supply pins (pg_pin), as in the abstract.
+
+======  =======  ===========  ==========================
+corner  voltage  temperature  cell libraries
+======  =======  ===========  ==========================
+SS      0.63 V   100 C        asap7sc7p5t \*_SS_nldm
+TT      0.70 V   25 C         asap7sc7p5t \*_TT_nldm
+FF      0.77 V   0 C          asap7sc7p5t \*_FF_nldm
+======  =======  ===========  ==========================
+
+The macros have a typical view only, which is read at every corner with the
+10% derate of the functional constraints.
+
+Netlist and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist contains the stitched scan chains and 62,292 cells. Fill and tap
+cells are left out. The build fails if any scan flop has its SI open or tied.
+
+The parasitics come from extract_parasitics with the kit's rcx_patterns.rules.
+ASAP7 has one set of extraction rules, so the SS, TT and FF files are the same
+extraction under three names (hard links to prec_slice.spef).
+
+Constraints
+~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers,
+and that arrival differs by corner. Each constraint file therefore holds one
+mode at one corner. It is written by write_sdc after the mode's constraints
+are read on the built tree. Every port delay that counts from a register's
+clock pin is then resolved to a number. The pin's late arrival is added to a
+-max input delay and its early arrival to a -min input delay, and output
+delays have the same arrivals taken off. The files source nothing and name no
+file of the build machine.
+
+==========  ======  ==================  ==================
+clock       corner  early arrival (ps)  late arrival (ps)
+==========  ======  ==================  ==================
+core_clk    SS      453.5               523.7
+core_clk    TT      338.9               388.7
+core_clk    FF      275.3               314.9
+axi_clk     SS      475.1               545.1
+axi_clk     TT      336.7               381.0
+axi_clk     FF      256.9               292.5
+==========  ======  ==================  ==================
+
+The arrivals are the same in func and shift. The build reads each file back
+in a fresh OpenSTA session on the netlist and its parasitics, and fails on any
+message or on any port whose slack differs from the session that wrote the
+file. The worst slacks of these sessions equal the sign-off figures of the
+same layout.
+
+Note that the kit's clock-gate views (ICG) pass no clock edge in OpenSTA once
+SE is held at 1, so in shift every register behind a clock gate would go
+untimed. The timing sessions of the hand-off read run-time copies of the
+sequential libraries without that condition, as sign-off does. Use such copies
+when you time the block in shift.
+
+Pin order
+~~~~~~~~~
+
+prec_slice.pins lists every signal port bit on a line of its own, with its
+edge, its position along the edge, its direction, its layer and the x and y of
+its centre in um. The edges follow in the order north, east, south and west,
+and the pins of each edge are numbered west to east or south to north. VDD and
+VSS are not listed, since they are straps across the block.
+
+The file is written by scripts/pin_order.tcl from the pin shapes in the final
+database, and the same script checks the return link before it passes. Every
+rtn_out bit on the south edge must lie exactly under the rtn_in bit of the same
+index on the north edge, on the same layer and with the same width, and both
+buses must run in bit order from west to east. A misplaced bit fails the build.

@@ -40,7 +40,7 @@ $(FLOW_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 	@if [ $$(wc -l < $@) -ge $$(wc -l < $<) ]; then echo "flow: FAIL, no clock-gate condition found in $<"; rm -f $@; exit 1; fi
 
-.PHONY: synth floorplan scan place cts groute route eco gds final clock-report scan-shift pin-order bus-plan flow-check final-vt-mix flow-clean
+.PHONY: synth floorplan scan place cts groute route eco gds final clock-report scan-shift pin-order bus-plan flow-check final-vt-mix picture flow-clean
 
 synth: $(FLOW_STAGE_DIR)/prec_slice.v
 floorplan: $(FLOW_STAGE_DIR)/2_floorplan.odb
@@ -148,6 +148,10 @@ pin-order: $(FLOW_STAGE_DIR)/7_eco.odb
 flow-check: place
 	$(FLOW_ENV) openroad -exit -no_init scripts/check_floorplan.tcl
 	$(FLOW_ENV) openroad -exit -no_init scripts/vt_mix.tcl
+
+# Layout picture of the final database for the README
+picture: $(FLOW_STAGE_DIR)/7_eco.odb
+	$(FLOW_ENV) PICTURE_DB=$< PICTURE_PNG=runs/layout.png openroad -exit -no_init scripts/layout_picture.tcl
 
 final-vt-mix: $(FLOW_STAGE_DIR)/7_eco.odb
 	$(FLOW_ENV) VT_INPUT=$< openroad -exit -no_init scripts/vt_mix.tcl
