@@ -23,15 +23,7 @@ report_corners cts_shift_before $report_dir/cts_shift_before_slack.txt
 
 # Keep the frozen port nets of the return-link stations
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]]} {
-      $net setDoNotTouch 1
-    }
-  }
-}
+freeze_station_port_nets $block
 
 # Repair hold at both corners, with the shift clock's setup kept
 set_dont_use $place_dont_use

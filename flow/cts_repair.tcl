@@ -26,15 +26,7 @@ report_corners cts_tree $report_dir/cts_tree_slack.txt
 # Freeze the port nets into the return-link stations as well
 # Hold repair would buffer a port net ahead of its frozen port buffer, and the resizer stops on that.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]]} {
-      $net setDoNotTouch 1
-    }
-  }
-}
+freeze_station_port_nets $block
 
 # Repair setup at the slow corner and hold at both, SLVT allowed
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

@@ -31,14 +31,7 @@ write_db $stage_dir/5_route.odb
 puts "droute: saved $stage_dir/5_route.odb"
 
 # Fill the empty sites, with fillers of every threshold voltage for the implant rows
-set fillers {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {^FILLER\w*_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
+set fillers [filler_masters]
 filler_placement $fillers
 global_connect
 check_placement -verbose

@@ -66,15 +66,7 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the frozen port nets of the return-link stations
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]]} {
-      $net setDoNotTouch 1
-    }
-  }
-}
+freeze_station_port_nets $block
 
 # Repair on the routed parasitics
 remove_fillers
@@ -141,14 +133,7 @@ if {[file exists $report_dir/${eco}_drc.rpt]} {
 puts "$eco: routed after [expr {[clock seconds] - $start}] s, $markers DRC markers"
 
 # Fill again
-set fillers {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {^FILLER\w*_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
+set fillers [filler_masters]
 filler_placement $fillers
 global_connect
 check_placement -verbose

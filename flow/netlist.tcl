@@ -69,3 +69,30 @@ proc port_bit {name bit} {
   }
   return $bterm
 }
+
+# Freeze the port nets into the frozen return-link stations
+# Repair would buffer a port net ahead of its frozen port buffer, and the resizer stops on that.
+proc freeze_station_port_nets {block} {
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]]} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
+}
+
+# Filler cells of every threshold voltage, for the implant rows
+proc filler_masters {} {
+  set fillers {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^FILLER\w*_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
+        lappend fillers [$master getName]
+      }
+    }
+  }
+  return $fillers
+}
