@@ -186,8 +186,8 @@ registers. None of them can have 70% of its length on the layers of one
 direction, so the plan gives them no layer rule. In the bus table their
 layers read "M2 to M7", and the check measures them on every signal layer,
 so only the M7 limit applies to them. The report line of the check gives the
-reason for each bus. These figures are from the routed database without the
-blockage:
+reason for each bus. These figures are from the routed database of the
+second sign-off run (commit 986be51), before the blockage:
 
 .. list-table::
    :header-rows: 1
@@ -229,64 +229,57 @@ precoded out buffers sit together near x 199 um and fan out along the east
 edge to pins spread over 26 um in y. A route of this shape can't have 70% of
 its length on M4 and M6.
 
-Measured layer shares
----------------------
+Measured on the released layout
+-------------------------------
 
-The shares below are from the check, on the route guides after global
-routing (``BUS_PLAN_LAYERS=guides``) and on the wires after detailed routing.
-Both builds started from the same clock-tree database, one without the
-blockage and one with it. Global routing ended without overflow in both, and
-detailed routing without a marker.
+The bus-plan check on the final database of the release run (see the README)
+gives the figures below. Every bus has the width, stations and cycles of the
+table, and both return-link stations hold 320 flops in bit order inside the
+corridor.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 16 16 16 16
+   :widths: 22 14 14 18 32
 
    * - bus
-     - planned
-     - guides, without
-     - guides, with
-     - wires, without
-     - wires, with
+     - planned layers
+     - routed length
+     - on planned layers
+     - stations and cycles
    * - return link
      - M5, M7
-     - 28%
-     - 86%
-     - 28%
-     - 87%
+     - 47.2 mm
+     - 86% (39.7 mm on M5, 2.9 mm on M3 in the station rows)
+     - station 1 in 30 rows at 75% of the core height, station 2 in 17 rows
+       at 25%, 2 cycles
    * - coefficient writes
      - M4, M5, M6
-     - 74%
-     - 72%
+     - 19.7 mm
      - 75%
-     - 73%
+     - 1 register, 1 cycle
    * - symbols in
-     - M4, M6
-     - 27%
-     - 26%
-     - 29%
-     - 29%
+     - M2 to M7
+     - 0.71 mm
+     - 100%
+     - 1 register, 1 cycle
    * - crossbar to lanes
-     - M4, M6
-     - 31%
-     - 31%
-     - 32%
-     - 32%
+     - M2 to M7
+     - 0.80 mm
+     - 100%
+     - register at each end, 1 cycle
    * - channel in
-     - M5, M7
-     - 24%
-     - 24%
-     - 24%
-     - 24%
+     - M2 to M7
+     - 1.00 mm
+     - 100%
+     - 1 register, 1 cycle
    * - precoded out
-     - M4, M6
-     - 45%
-     - 45%
-     - 46%
-     - 46%
+     - M2 to M7
+     - 1.36 mm
+     - 100%
+     - 1 register, 1 cycle
 
-With the blockage, 39.6 mm of the 47.5 mm of return link wire is on M5. The
-2.8 mm left on M3 lies in the two station rows.
+Before the blockage, in the second sign-off run (commit 986be51), the return
+link had 28% of its 47 mm on M5 and M7 and 30.5 mm on M3.
 
 Checking the layers at global route
 -----------------------------------
