@@ -594,26 +594,27 @@ adds up to 20 mV at most, inside the limit.
 Measured drop
 ~~~~~~~~~~~~~
 
-The figures come from sign-off's ir check (power and ir alone) on the routed
-database of the second sign-off run with this grid built again on it, the
-signal routing unchanged, and with the bump feed points written by
-scripts/bumps.tcl from that database. The power was 164.2 mW at the workload,
-as before.
+The first figures come from sign-off's ir check on the routed database of
+the second sign-off run with only this grid built again on it. The release
+column is the routed design of the release run (see the README), at 162.2 mW.
 
-=====  ================================  ==========================================
-rail   previous grid                     this grid
-=====  ================================  ==========================================
-VDD    7.63% (53.4 mV) at u_sbuf.        1.51% (10.6 mV) at u_sbuf.g_beam[0]
-       g_beam[3] (6.34, 119.81)          (6.34, 16.08)
-VSS    7.31% (51.2 mV) at u_bank.        1.69% (11.9 mV) at u_bank.g_bank[7]
-       g_bank[7] (195.67, 18.72)         (195.67, 18.72)
-=====  ================================  ==========================================
+=====  ===========================  ===========================  ===========================
+rail   previous grid                this grid, second run's       release run
+                                    routing
+=====  ===========================  ===========================  ===========================
+VDD    7.63% (53.4 mV) at           1.51% (10.6 mV) at            1.51% (10.6 mV) at
+       u_sbuf.g_beam[3]             u_sbuf.g_beam[0]              u_sbuf.g_beam[0]
+VSS    7.31% (51.2 mV) at           1.69% (11.9 mV) at            1.94% (13.6 mV) at a macro
+       u_bank.g_bank[7]             u_bank.g_bank[7]              clock buffer at (190.0, 67.5)
+=====  ===========================  ===========================  ===========================
 
 On the previous grid the M8 sheet alone took 35 mV on VDD and 44 mV on VSS
 at those macros, since its 1.6 um straps were 40 um apart. The straps from M8
 down to a stream buffer's M5, with one M7 strap over the macro, added 15 mV.
 Feeding the old straps at the new density of points changed the drop by less
-than 0.05%.
+than 0.05%. In the release layout the worst VSS point is a macro clock buffer
+at the end of a row beside the east banks, fed from one side, which is the
+cell-rail segment of the budget.
 
 Signal tracks
 ~~~~~~~~~~~~~
