@@ -68,14 +68,43 @@ foreach inst [$block getInsts] {
 # Keep the frozen port nets of the return-link stations
 freeze_station_port_nets $block
 
+# Delay each endpoint that misses hold on its own pin
+# A session holds one mode, so a shift-mode hold buffer that repair_timing puts on a shared input would take setup
+# slack that only the functional constraints can see. A delay cell at the endpoint's own pin delays nothing else.
+proc delay_hold_endpoints {margin_ps cell} {
+  set block [ord::get_db_block]
+  set inserted 0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins [dict create]
+    foreach path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 500 -endpoint_path_count 1] {
+      dict set pins [get_full_name [$path pin]] 1
+    }
+    if {[dict size $pins] == 0} break
+    foreach name [dict keys $pins] {
+      set pin [get_pins $name]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted \
+        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+      incr inserted
+    }
+  }
+  return $inserted
+}
+
 # Repair on the routed parasitics
 remove_fillers
 global_route -start_incremental
 set_dont_use $place_dont_use
-repair_design
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_buffer_percent 1
-repair_timing -hold -hold_margin 4 -setup_margin 0 -max_buffer_percent 2
+if {$::env(ECO_HOLD) eq "endpoint"} {
+  puts "$eco: [delay_hold_endpoints 4 HB1xp67_ASAP7_75t_R] delay cells at hold endpoints"
+} else {
+  repair_design
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_buffer_percent 1
+  repair_timing -hold -hold_margin 4 -setup_margin 0 -max_buffer_percent 2
+}
 
 # Legalize the new and resized cells only
 # Every unchanged cell is locked, so the routed wires around it stay valid.
@@ -119,6 +148,14 @@ dict for {name net} $touched {
   }
 }
 puts "$eco: $added cells added, $resized resized or moved, [dict size $touched] nets to route again"
+if {[dict size $touched] == 0} {
+  filler_placement [filler_masters]
+  global_connect
+  save_views $::env(ECO_OUT)
+  file copy -force $::env(ECO_SPEF) $stage_dir/$eco.spef
+  puts "$eco: nothing changed"
+  exit 0
+}
 global_route -end_incremental -congestion_report_file $report_dir/${eco}_congestion.rpt
 
 # Route the changed nets with up to 8 threads, pinned as in the main route

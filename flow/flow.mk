@@ -116,10 +116,10 @@ $(eval $(call flow_stamp,eco,$(FLOW_STAGE_DIR)/6_final.odb flow/eco.tcl flow/ext
 $(FLOW_STAGE_DIR)/7_eco.odb: $(FLOW_STAMP_DIR)/eco
 	$(FLOW_ENV) EXTRACT_IN=$(FLOW_STAGE_DIR)/6_final.odb EXTRACT_OUT=$(FLOW_STAGE_DIR)/6_final.spef \
 	  $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_STAGE_DIR)/extract_6.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/extract_6.log; exit 1)
-	$(FLOW_ENV) ECO_NAME=7_1_eco ECO_SPEF=$(FLOW_STAGE_DIR)/6_final.spef ECO_IN=$(FLOW_STAGE_DIR)/6_final.odb ECO_OUT=$(FLOW_STAGE_DIR)/7_1_eco.odb ECO_SDC=$(FLOW_SDC) \
+	$(FLOW_ENV) ECO_NAME=7_1_eco ECO_HOLD=repair ECO_SPEF=$(FLOW_STAGE_DIR)/6_final.spef ECO_IN=$(FLOW_STAGE_DIR)/6_final.odb ECO_OUT=$(FLOW_STAGE_DIR)/7_1_eco.odb ECO_SDC=$(FLOW_SDC) \
 	  /usr/bin/time -f "eco func: %e s" $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_STAGE_DIR)/eco_func.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/eco_func.log | tail -20; exit 1)
 	@grep -E "^7_1_eco|^eco" $(FLOW_STAGE_DIR)/eco_func.log
-	$(FLOW_ENV) ECO_NAME=7_eco ECO_SPEF=$(FLOW_STAGE_DIR)/7_1_eco.spef ECO_IN=$(FLOW_STAGE_DIR)/7_1_eco.odb ECO_OUT=$(FLOW_STAGE_DIR)/7_eco.odb ECO_SDC=$(FLOW_SHIFT_SDC) \
+	$(FLOW_ENV) ECO_NAME=7_eco ECO_HOLD=endpoint ECO_SPEF=$(FLOW_STAGE_DIR)/7_1_eco.spef ECO_IN=$(FLOW_STAGE_DIR)/7_1_eco.odb ECO_OUT=$(FLOW_STAGE_DIR)/7_eco.odb ECO_SDC=$(FLOW_SHIFT_SDC) \
 	  /usr/bin/time -f "eco shift: %e s" $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_STAGE_DIR)/eco_shift.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/eco_shift.log | tail -20; exit 1)
 	@grep -E "^7_eco|^eco" $(FLOW_STAGE_DIR)/eco_shift.log
 

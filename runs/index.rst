@@ -14,7 +14,13 @@ first placement      2f53f0f  placement       +2.0      0         not run   not 
 first route          a231069  routed copy     -9.0      -0.017    -54.2     0         0      52.0%                first_route.rst
 first sign-off       43e5b39  GDS, sign-off   -21.9     -0.205    -22.8     0         0      52.9%                first_signoff.rst
 second sign-off      986be51  GDS, sign-off   met       0         -25.6     0         0      52.2%                second_signoff.rst
+third sign-off       12d4591  ECO, sign-off   -15.0     -0.037    +4.4      0         0      50.9%                third_signoff.rst
+fourth sign-off      1362a08  ECO, sign-off   +5.4      0         +4.3      0         0      50.9%                fourth_signoff.rst
+@RELEASE_ROW@
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
 Unit runs that decided the RTL (not part of the repository's flow):
 engine_rework.rst and lane_timing.rst. Constraint fix: early_sdc.rst.
+Runs that decided the clock tree, the power grid and the return link's
+layers: clock_tree.rst, power_grid.rst and bus_layers.rst. The timing of
+the release at every corner: timing.rst.
