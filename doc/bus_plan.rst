@@ -232,8 +232,8 @@ its length on M4 and M6.
 Measured on the released layout
 -------------------------------
 
-The bus-plan check on the final database of the release run (see the README)
-gives the figures below. Every bus has the width, stations and cycles of the
+The bus-plan check on the final database of the release run (release 1.0,
+commit 77379e2) gives the figures below. Every bus has the width, stations and cycles of the
 table, and both return-link stations hold 320 flops in bit order inside the
 corridor.
 
@@ -248,33 +248,33 @@ corridor.
      - stations and cycles
    * - return link
      - M5, M7
-     - 47.2 mm
-     - 86% (39.7 mm on M5, 2.9 mm on M3 in the station rows)
+     - 47.1 mm
+     - 87% (39.5 mm on M5, 2.9 mm on M3 in the station rows)
      - station 1 in 30 rows at 75% of the core height, station 2 in 17 rows
        at 25%, 2 cycles
    * - coefficient writes
      - M4, M5, M6
-     - 19.7 mm
-     - 75%
+     - 20.2 mm
+     - 77%
      - 1 register, 1 cycle
    * - symbols in
      - M2 to M7
-     - 0.71 mm
+     - 0.73 mm
      - 100%
      - 1 register, 1 cycle
    * - crossbar to lanes
      - M2 to M7
-     - 0.80 mm
+     - 0.86 mm
      - 100%
      - register at each end, 1 cycle
    * - channel in
      - M2 to M7
-     - 1.00 mm
+     - 1.11 mm
      - 100%
      - 1 register, 1 cycle
    * - precoded out
      - M2 to M7
-     - 1.36 mm
+     - 1.32 mm
      - 100%
      - 1 register, 1 cycle
 

@@ -253,18 +253,18 @@ within 4 core cycles of the write's acceptance.
 Resets
 ------
 
-=========  ================  ==================================================
-reset      minimum length    what it does
-=========  ================  ==================================================
-core_rst_n 4 core_clk        clears the stream buffers, lanes, output FIFO,
-           cycles            both coefficient sets (free), the frame count, the
-                             counters and the ingest buffers, and starts the
-                             ingest discard. AXI registers keep their values.
-axi_rst_n  4 axi_clk         restores every AXI register to its reset value
-           cycles (8 ns)     and abandons any AXI transfer in flight. The core
-                             keeps running. New values reach the coefficients
-                             from the next record the engine factorizes.
-=========  ================  ==================================================
+==========  ================  ==================================================
+reset       minimum length    what it does
+==========  ================  ==================================================
+core_rst_n  4 core_clk        clears the stream buffers, lanes, output FIFO,
+            cycles            both coefficient sets (free), the frame count, the
+                              counters and the ingest buffers, and starts the
+                              ingest discard. AXI registers keep their values.
+axi_rst_n   4 axi_clk         restores every AXI register to its reset value
+            cycles (8 ns)     and abandons any AXI transfer in flight. The core
+                              keeps running. New values reach the coefficients
+                              from the next record the engine factorizes.
+==========  ================  ==================================================
 
 Both resets are asynchronous at the ports and may be asserted alone or
 together, at any phase. axi_rst_n is the AXI interface reset and must be

@@ -596,7 +596,8 @@ Measured drop
 
 The first figures come from sign-off's ir check on the routed database of
 the second sign-off run with only this grid built again on it. The release
-column is the routed design of the release run (see the README), at 162.2 mW.
+column is the routed design of the release run (release 1.0, commit 77379e2),
+at 162.0 mW.
 
 =====  ===========================  ===========================  ===========================
 rail   previous grid                this grid, second run's       release run
@@ -604,7 +605,7 @@ rail   previous grid                this grid, second run's       release run
 =====  ===========================  ===========================  ===========================
 VDD    7.63% (53.4 mV) at           1.51% (10.6 mV) at            1.51% (10.6 mV) at
        u_sbuf.g_beam[3]             u_sbuf.g_beam[0]              u_sbuf.g_beam[0]
-VSS    7.31% (51.2 mV) at           1.69% (11.9 mV) at            1.94% (13.6 mV) at a macro
+VSS    7.31% (51.2 mV) at           1.69% (11.9 mV) at            1.87% (13.1 mV) at a macro
        u_bank.g_bank[7]             u_bank.g_bank[7]              clock buffer at (190.0, 67.5)
 =====  ===========================  ===========================  ===========================
 

@@ -5,14 +5,14 @@ The first engine held each record in flops and computed every Gram term up
 front on a pipelined complex multiplier. Synthesized alone against the ASAP7
 SS Liberty and timed after ``repair_design`` at 1000 ps, ideal clock:
 
-=========================  =========  ======  ============  =========================================
-engine                     cells      flops   WNS (ps)      worst path
-=========================  =========  ======  ============  =========================================
-first, default adders      about 34k  3,990   -504          ripple carry in the finish-stage subtract
-first, prefix adders       about 34k  3,990   -358          divider step, divisor_q to remain_q
-sequential (area mapping)  7,040      823     +184          fin_shift through the rounding shifter
-sequential (delay mapping) 8,584      823     +314          same
-=========================  =========  ======  ============  =========================================
+==========================  =========  ======  ============  =========================================
+engine                      cells      flops   WNS (ps)      worst path
+==========================  =========  ======  ============  =========================================
+first, default adders       about 34k  3,990   -504          ripple carry in the finish-stage subtract
+first, prefix adders        about 34k  3,990   -358          divider step, divisor_q to remain_q
+sequential (area mapping)   7,040      823     +184          fin_shift through the rounding shifter
+sequential (delay mapping)  8,584      823     +314          same
+==========================  =========  ======  ============  =========================================
 
 The engine runs once a frame, so a third of the block's cells for it was out
 of proportion, and its divider step did not fit a cycle. The engine was

@@ -16,7 +16,7 @@ clock tree, after repair    +9.2         +6.5
 global route, after repair  -20.4        +5.4
 ECO, before (routed)        -15.0        -3.0
 ECO, after (func)           +6.1         +4.3
-ECO, shift                  nothing to repair
+ECO, shift                  no change    no change
 ==========================  ===========  ===========
 
 What changed in the results:

@@ -16,7 +16,7 @@ first sign-off       43e5b39  GDS, sign-off   -21.9     -0.205    -22.8     0   
 second sign-off      986be51  GDS, sign-off   met       0         -25.6     0         0      52.2%                second_signoff.rst
 third sign-off       12d4591  ECO, sign-off   -15.0     -0.037    +4.4      0         0      50.9%                third_signoff.rst
 fourth sign-off      1362a08  ECO, sign-off   +5.4      0         +4.3      0         0      50.9%                fourth_signoff.rst
-@RELEASE_ROW@
+release 1.0          77379e2  clean build     +15.2     0         +1.3      0         0      50.8%                release.rst
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
 Unit runs that decided the RTL (not part of the repository's flow):

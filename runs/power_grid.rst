@@ -30,13 +30,13 @@ clock buffer beside the east banks).
 
 Signal tracks taken by the grid, as full-length track equivalents:
 
-=====  =====================  ======================
-layer  corridor, before/after  elsewhere, before/after
-=====  =====================  ======================
-M5     67 / 67 of 729          405 / 556 of 3,390
-M6     332 / 172 of 2,059      328 / 171 of 2,059
-M7     76 / 50 of 547          336 / 466 of 2,542
-=====  =====================  ======================
+=====  ========================  =========================
+layer  corridor, before/after    elsewhere, before/after
+=====  ========================  =========================
+M5     67 / 67 of 729            405 / 556 of 3,390
+M6     332 / 172 of 2,059        328 / 171 of 2,059
+M7     76 / 50 of 547            336 / 466 of 2,542
+=====  ========================  =========================
 
 Global routing of the same clock-tree database with only the grid replaced
 ended without overflow in both cases. The kit's KLayout deck, run on the

@@ -88,8 +88,8 @@ def draw(boxes, fill, frame, dither, name):
     styles.append((index, fill, frame, dither))
 
 draw(cells, 0x284878, 0x284878, 0, "cells")
-draw(m8, 0x806020, 0x806020, 2, "M8 straps")
-draw(m9, 0xc09030, 0xc09030, 3, "M9 straps")
+draw(m8, 0x806020, 0x4a3a18, 1, "M8 straps")
+draw(m9, 0xc09030, 0xb08830, 1, "M9 straps")
 draw(macros, 0xb0b0b0, 0xffffff, 0, "macros")
 draw(stations, 0xff5030, 0xff5030, 0, "return-link stations")
 draw([corridor], 0x40ff40, 0x40ff40, 1, "corridor")
