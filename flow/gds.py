@@ -65,7 +65,10 @@ for path in gds_files:
 keep = set(top.called_cells()) | {top.cell_index()}
 for index in [cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in keep]:
     layout.delete_cell(index)
-layout.write(gds_out)
+# Leave the library and cell dates out, so that two builds of one database give the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_out, options)
 print("gds: wrote %s, %.1f MB" % (gds_out, os.path.getsize(gds_out) / 1e6), flush=True)
 
 # Draw the routing layers, small

@@ -104,3 +104,12 @@ $(HANDOFF_DIR)/prec_slice.pins: scripts/pin_order.tcl $(HANDOFF_DB)
 	@$(FLOW_ENV) PIN_DB=$(HANDOFF_DB) PIN_ORDER_FILE=$@ $(HANDOFF_RUN) scripts/pin_order.tcl > $(HANDOFF_LOGS)/pins.log 2>&1 || \
 	  (tail -20 $(HANDOFF_LOGS)/pins.log; rm -f $@; exit 1)
 	@grep -E "^pin_order: (return|.* pins in)" $(HANDOFF_LOGS)/pins.log
+
+# Hash each stage's result and each view, to compare two builds of one commit
+FLOW_RESULTS := prec_slice.v 2_floorplan.odb 3_scan.odb 4_place.odb 5_1_cts.odb 5_cts.odb 5_groute.odb 5_route.odb \
+  6_final.odb 6_final.def 7_1_eco.odb 7_1_eco.def 7_eco.odb 7_eco.def 7_eco.v 7_eco.gds
+
+.PHONY: stage-hashes
+stage-hashes:
+	@cd $(FLOW_STAGE_DIR) && sha256sum $(FLOW_RESULTS)
+	@cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES))

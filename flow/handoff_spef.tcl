@@ -11,4 +11,7 @@ read_db $database
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
+
+# Clear the date in the header, so that two builds of one database give the same file
+exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $spef
 puts "handoff_spef: [llength [[ord::get_db_block] getNets]] nets extracted into $spef"

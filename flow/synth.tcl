@@ -17,8 +17,10 @@ foreach file [concat $cell_files $macro_libs] {
   read_liberty -lib $file
 }
 
-# Elaborate the top
-read_slang --threads 4 -D SYNTHESIS --ignore-assertions --top prec_slice -G LANES=$lanes {*}$::env(RTL_FILES)
+# Elaborate the top on one thread
+# Parallel parsing hands out Yosys's name indices in an order that changes from run to run, and abc then names
+# the mapped nets differently. make also runs Yosys with YOSYS_MAX_THREADS=1 for its own worker threads.
+read_slang --threads 1 -D SYNTHESIS --ignore-assertions --top prec_slice -G LANES=$lanes {*}$::env(RTL_FILES)
 hierarchy -check -top prec_slice
 chformal -remove
 delete t:\$print
