@@ -103,17 +103,21 @@ proc quarter {loads} {
 # Drive loads from a cell at their centroid or at a given place
 # The cell's input is returned as a load for the level above. A load beyond the edge limit is reached over repeaters
 # on the straight line to it.
-proc drive {loads cell name {at ""}} {
+proc drive {loads cell name {at ""} {type CLOCK} {repeater_cell ""}} {
   global block clock_edge_limit clock_trunk_buffer
+  if {$repeater_cell eq ""} {
+    set repeater_cell $clock_trunk_buffer
+  }
   if {[string match ICG* [[$cell getMaster] getName]]} {
     lassign {CLK GCLK} input output
   } else {
     lassign {A Y} input output
   }
   set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
+  $net setSigType $type
   [$cell findITerm $output] connect $net
   lassign [expr {$at eq "" ? [centroid $loads] : $at}] x y
+  set repeaters 0
   foreach load $loads {
     lassign $load load_x load_y iterm
     if {[$iterm getNet] ne "NULL"} {
@@ -122,10 +126,11 @@ proc drive {loads cell name {at ""}} {
     set hops [expr {int(ceil((abs($load_x - $x) + abs($load_y - $y)) / $clock_edge_limit))}]
     set reach $net
     for {set hop 1} {$hop < $hops} {incr hop} {
-      set repeater [odb::dbInst_create $block [master $clock_trunk_buffer] ${name}_repeater_$hop]
+      incr repeaters
+      set repeater [odb::dbInst_create $block [master $repeater_cell] ${name}_repeater_$repeaters]
       [$repeater findITerm A] connect $reach
-      set reach [odb::dbNet_create $block ${name}_repeater_${hop}_out]
-      $reach setSigType CLOCK
+      set reach [odb::dbNet_create $block ${name}_repeater_${repeaters}_out]
+      $reach setSigType $type
       [$repeater findITerm Y] connect $reach
       set fraction [expr {double($hop) / $hops}]
       place_at $repeater [expr {$x + $fraction * ($load_x - $x)}] [expr {$y + $fraction * ($load_y - $y)}]
@@ -570,6 +575,9 @@ if {[llength $delays]} {
 }
 puts [format "cts: %d delay buffers on axi_clk, mean insertion core_clk %.1f ps, axi_clk %.1f ps late at the slow corner" \
   [llength $delays] $core_mean $axi_mean]
+
+# Build the scan enable tree over the placed gates and flops
+source [file dirname [info script]]/scan_enable.tcl
 
 # Repair the enable nets that the gate clones lengthened
 # Case analysis hides scan_en from repair, so it is lifted here as in placement.

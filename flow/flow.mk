@@ -90,7 +90,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-$(eval $(call flow_stamp,cts,$(FLOW_STAGE_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call flow_stamp,cts,$(FLOW_STAGE_DIR)/4_place.odb flow/cts.tcl flow/scan_enable.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(FLOW_STAGE_DIR)/5_1_cts.odb: $(FLOW_STAMP_DIR)/cts
 	$(FLOW_ENV) /usr/bin/time -f "cts: %e s" $(OPENROAD_RUN) flow/cts.tcl > $(FLOW_STAGE_DIR)/cts.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/cts.log | tail -20; exit 1)
 	@grep -E "^cts" $(FLOW_STAGE_DIR)/cts.log | grep -v " um away$$"

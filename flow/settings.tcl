@@ -136,3 +136,16 @@ set clock_slew_target 50.0
 set clock_balance_tolerance 3.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 35.0
+
+# Scan enable tree
+# Sizes are counts of loads, spans the width plus height of their box in um. Slew is held well under the 320 ps
+# limit on placement estimates, since routed SE wires run long in the stream-buffer and bank regions.
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set scan_enable_leaf_size 24
+set scan_enable_leaf_span 40.0
+set scan_enable_branch_size 8
+set scan_enable_branch_span 80.0
+set scan_enable_group_size 8
+set scan_enable_group_span 160.0
+set scan_enable_slew_target 120.0
