@@ -51,12 +51,60 @@ proc save_views {path} {
   puts "eco: saved $path, $base.def and $base.v"
 }
 
+# List what still violates: setup and hold endpoints, then slew and capacitance pins
+proc violations {} {
+  set found {}
+  foreach min_max {max min} check {setup hold} {
+    foreach path [find_timing_paths -path_delay $min_max -slack_max -0.001 -group_path_count 10 -endpoint_path_count 1] {
+      lappend found [format "%s %s %.1f ps" $check [get_full_name [$path pin]] [$path slack]]
+    }
+  }
+  if {[electrical_violations]} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    foreach line [split [utl::redirectStringEnd] "\n"] {
+      if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+        lappend found "electrical $pin $slack"
+      }
+    }
+    if {![llength [lsearch -all -glob $found electrical*]]} {
+      lappend found "electrical: [electrical_violations] violations, none named in the report"
+    }
+  }
+  return $found
+}
+
+# Judge the saved database and end the session
+# The shift pass ends the stage, so it judges the functional constraints too, since its delay cells can take
+# setup slack that only they can see.
+proc finish {} {
+  global eco
+  set left [lmap item [violations] {list $::env(ECO_SDC) $item}]
+  if {$::env(ECO_SDC) ne $::env(FUNC_SDC)} {
+    read_sdc $::env(FUNC_SDC)
+    read_spef -corner slow $::env(ECO_JUDGE_SPEF)
+    read_spef -corner fast $::env(ECO_JUDGE_SPEF)
+    lappend left {*}[lmap item [violations] {list $::env(FUNC_SDC) $item}]
+  }
+  foreach item $left {
+    lassign $item sdc violation
+    puts "$eco: left in [file rootname [file tail $sdc]]: $violation"
+  }
+  if {[llength $left]} {
+    puts "$eco: FAIL, [llength $left] violations named above remain"
+    exit 1
+  }
+  puts "$eco: no setup, hold, slew or capacitance violation left"
+  exit 0
+}
+
 # Leave the database as it is when nothing is violated
 if {$hold_before >= 0.0 && $setup_before >= 0.0 && $electrical_before == 0} {
   save_views $::env(ECO_OUT)
   file copy -force $::env(ECO_SPEF) $stage_dir/$eco.spef
+  set ::env(ECO_JUDGE_SPEF) $::env(ECO_SPEF)
   puts "$eco: nothing to repair"
-  exit 0
+  finish
 }
 
 # Note every placed cell and its master, to find what the repair adds, resizes or moves
@@ -153,8 +201,9 @@ if {[dict size $touched] == 0} {
   global_connect
   save_views $::env(ECO_OUT)
   file copy -force $::env(ECO_SPEF) $stage_dir/$eco.spef
+  set ::env(ECO_JUDGE_SPEF) $::env(ECO_SPEF)
   puts "$eco: nothing changed"
-  exit 0
+  finish
 }
 global_route -end_incremental -congestion_report_file $report_dir/${eco}_congestion.rpt
 
@@ -198,3 +247,5 @@ if {$markers} {
   puts "$eco: FAIL, $markers DRC markers remain"
   exit 1
 }
+set ::env(ECO_JUDGE_SPEF) $stage_dir/$eco.spef
+finish
