@@ -57,7 +57,7 @@ $(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/synth.tcl flow/settings.tcl $(FL
 $(FLOW_STAGE_DIR)/prec_slice.v: $(FLOW_STAMP_DIR)/synth
 	@mkdir -p $(FLOW_STAGE_DIR)
 	@echo "synth: LANES=$(LANES) from $(FLOW_RTL_DIR)"
-	$(FLOW_ENV) YOSYS_MAX_THREADS=1 /usr/bin/time -f "synth: %e s" yosys -c flow/synth.tcl > $(FLOW_STAGE_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/synth.log; exit 1)
+	$(FLOW_ENV) /usr/bin/time -f "synth: %e s" yosys -c flow/synth.tcl > $(FLOW_STAGE_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_STAGE_DIR)/synth.log; exit 1)
 	@grep -E "^synth:" $(FLOW_STAGE_DIR)/synth.log
 	@sed -n '/=== prec_slice ===/,/Chip area/p' $(FLOW_STAGE_DIR)/synth_stat.txt | grep -E " cells$$|Chip area"
 

@@ -17,10 +17,8 @@ foreach file [concat $cell_files $macro_libs] {
   read_liberty -lib $file
 }
 
-# Elaborate the top on one thread
-# Parallel parsing hands out Yosys's name indices in an order that changes from run to run, and abc then names
-# the mapped nets differently. make also runs Yosys with YOSYS_MAX_THREADS=1 for its own worker threads.
-read_slang --threads 1 -D SYNTHESIS --ignore-assertions --top prec_slice -G LANES=$lanes {*}$::env(RTL_FILES)
+# Elaborate the top
+read_slang --threads 4 -D SYNTHESIS --ignore-assertions --top prec_slice -G LANES=$lanes {*}$::env(RTL_FILES)
 hierarchy -check -top prec_slice
 chformal -remove
 delete t:\$print
@@ -73,7 +71,8 @@ setundef -zero
 abc -script $abc_script -D $synth_period_ps -constr $abc_constr {*}$liberty_args {*}$dont_use_args
 
 # Clean up ties and pass-through nets
-splitnets
+# Internal buses stay whole. splitnets creates the split wires in the order of their memory addresses, which moved
+# with the length of the build folder's path and renamed nets from run to run.
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
 insbuf -buf {*}$pass_buffer
