@@ -36,13 +36,13 @@ foreach inst $enable_buffers {
 }
 
 # Keep drivers out of the return-link corridor
-# Station rows have room only for their own cells, so a driver for station flops sits at the corridor's nearer edge.
+# A driver of loads on both sides of the corridor sits at its nearer edge.
+lassign $corridor corridor_x1 corridor_x2
 proc outside_corridor {at} {
-  global corridor
-  lassign $corridor x1 x2
+  global corridor_x1 corridor_x2
   lassign $at x y
-  if {$x > $x1 - 1.0 && $x < $x2 + 1.0} {
-    set x [expr {$x - $x1 < $x2 - $x ? $x1 - 1.0 : $x2 + 1.0}]
+  if {$x > $corridor_x1 - 1.0 && $x < $corridor_x2 + 1.0} {
+    set x [expr {$x - $corridor_x1 < $corridor_x2 - $x ? $corridor_x1 - 1.0 : $corridor_x2 + 1.0}]
   }
   return [list $x $y]
 }
@@ -58,13 +58,29 @@ proc enable_level {loads size span level} {
   return $inputs
 }
 
-# Build leaves, branches and groups, then a root at the port
+# Sort the SE pins into station rows and the rest
+set station_rows [dict create]
 set loads {}
 foreach iterm $enable_iterms {
   set box [[$iterm getInst] getBBox]
-  lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$x > $corridor_x1 && $x < $corridor_x2} {
+    dict lappend station_rows [format %.3f $y] [list $x $y $iterm]
+  } else {
+    lappend loads [list $x $y $iterm]
+  }
 }
+
+# Build leaves, with one for each station row, driven from the corridor's west edge
+# The corridor is blocked on M3 outside the station rows, so a net can reach a station flop only along its row.
 set leaves [enable_level $loads $scan_enable_leaf_size $scan_enable_leaf_span leaf]
+dict for {y row} $station_rows {
+  set cell [new_buffer $scan_enable_buffer scan_enable_row]
+  lappend leaves [drive $row $cell [$cell getName] [list [expr {$corridor_x1 - 1.0}] $y] SIGNAL $scan_enable_buffer]
+}
+
+# Build branches and groups, then a root at the port
 set branches [enable_level $leaves $scan_enable_branch_size $scan_enable_branch_span branch]
 set groups [enable_level $branches $scan_enable_group_size $scan_enable_group_span group]
 set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
@@ -72,8 +88,8 @@ set root_at [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [exp
 set root [odb::dbInst_create $block [master $scan_enable_buffer] scan_enable_root]
 lassign [drive $groups $root scan_enable_root $root_at SIGNAL $scan_enable_buffer] root_x root_y root_input
 $root_input connect $enable_port_net
-puts [format "scan_enable: %d leaves, %d branches, %d groups under one root" \
-  [llength $leaves] [llength $branches] [llength $groups]]
+puts [format "scan_enable: %d leaves, %d of them on station rows, %d branches, %d groups under one root" \
+  [llength $leaves] [dict size $station_rows] [llength $branches] [llength $groups]]
 
 # Size every enable buffer for the slew target, from the root down
 # Case analysis holds scan_en in both modes, so it is lifted while the tree is timed.
