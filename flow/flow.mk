@@ -93,7 +93,7 @@ space := $(empty) $(empty)
 $(eval $(call flow_stamp,cts,$(FLOW_STAGE_DIR)/4_place.odb flow/cts.tcl flow/scan_enable.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(FLOW_STAGE_DIR)/5_1_cts.odb: $(FLOW_STAMP_DIR)/cts
 	$(FLOW_ENV) /usr/bin/time -f "cts: %e s" $(OPENROAD_RUN) flow/cts.tcl > $(FLOW_STAGE_DIR)/cts.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/cts.log | tail -20; exit 1)
-	@grep -E "^cts" $(FLOW_STAGE_DIR)/cts.log | grep -v " um away$$"
+	@grep -E "^(cts|scan_enable)" $(FLOW_STAGE_DIR)/cts.log | grep -v " um away$$"
 
 $(eval $(call flow_stamp,cts_repair,$(FLOW_STAGE_DIR)/5_1_cts.odb flow/cts_repair.tcl flow/cts_hold_shift.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
 $(FLOW_STAGE_DIR)/5_cts.odb: $(FLOW_STAMP_DIR)/cts_repair
