@@ -265,3 +265,150 @@ the same way before the flow changed.
      - M3 is blocked over the corridor outside the station rows, so the
        return link runs north to south on M5 and M7 there.
      - ``make bus-plan`` on the final layout.
+
+Release review
+--------------
+
+These cases were found when a clean build of release 1.0's commit was signed
+off, and they were worked through against the plan before the flow changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR24
+     - A clean build of release 1.0's commit gave Liberty views that differ
+       from the committed ones in about 3,380 entries each, for example
+       chan_in_last at 1.0616 against 1.2201 fF at SS. Synthesis gave the
+       same gates with nets named differently, because splitnets creates
+       the split wires in the order of their memory addresses.
+     - high
+     - Synthesis keeps internal buses whole, the GDS has no dates and the
+       SPEF view an empty date. Two builds of one commit give the same bytes
+       in every stage result and view.
+     - Two clean builds of release 1.0.1 side by side, compared by
+       ``make stage-hashes`` (runs/release.rst), and sign-off's rebuilt
+       check.
+   * - DR25
+     - In the same build the SE pins of clock_gate_9_clone7 and
+       clock_gate_9_clone8 saw 0.374 ns of slew against 0.32 ns in both
+       modes. The clock tree script had moved the cloned gates to x = 148 to
+       150 um, and their SE net of 58 loads was still driven by a BUFx24 at
+       x = 14.4 um, one link of a chain of BUFx24 more than 20 deep that
+       placement's repair had left on scan_en.
+     - high
+     - The clock tree stage builds a scan enable tree after the gates are
+       cloned and placed: leaves of at most 24 SE pins within 40 um or one
+       station row, branches and groups of 8, one root at the port, each
+       buffer sized for 120 ps of slew at SS.
+     - Sign-off electrical in func and shift at SS, TT and FF.
+   * - DR26
+     - The ECO stage of that build logged ``after, worst hold 4.0 ps, worst
+       setup 11.0 ps, 3 slew or capacitance violations`` and passed, so the
+       build went on to sign-off with the slew misses in it.
+     - medium
+     - Each ECO pass fails when a setup, hold, slew or capacitance violation
+       is left in its mode and names each one, and the shift pass judges the
+       functional constraints as well. It was seen to fail on a database with
+       one driver weakened (tests/eco_fault/weaken_driver.tcl).
+     - The ECO stage in every ``make signoff``; the failing run in
+       runs/release.rst.
+
+ECO 1 review: per-beam output mute
+----------------------------------
+
+The first functional change after layout freeze adds the BEAM_MUTE register
+(0x038, bits [7:0], one bit a beam) and zeroes i, q and sat of every output of
+a muted beam at the output register. Its plan was reviewed before the patch was
+written, by a reviewer who had no part in it, against the interface
+specification and the frozen RTL. A is the core_clk edge that accepts the
+write, always an axi_clk edge. The patch, its tests and the ECO on the layout
+are not written yet, so the last column names the test that each case needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - to be covered by
+   * - ECO1
+     - Beam 0's output enters the output register at A with the old mask.
+       prec_out_ready is low at A + 1 and A + 2, so it is transferred at
+       A + 3, after the switch. A rule on the transfer edge asks for zeros,
+       but the data may not change while valid is high and ready is low, and
+       once zeroed it cannot be restored on an unmute.
+     - high
+     - The switch is defined at the output register's load: an output that
+       enters it at A + 2 or later follows the new mask. With prec_out_ready
+       high this is the transfer edge A + 3. An output already waiting keeps
+       its data and sat.
+     - ``test=mute``: back-pressure across the switch, mute and unmute, data
+       held while waiting, SAT_COUNT.
+   * - ECO2
+     - A core-side copy loaded only on alternate core edges, from a phase
+       toggle set by core reset release, switches at A + 3 or A + 4
+       depending on the reset's phase.
+     - medium
+     - The core copy in u_out loads on every core_clk edge, a single-cycle
+       path timed like the other AXI register paths into the core, with no
+       synchronizer, multicycle path or phase toggle.
+     - Sign-off timing of the ECO level; the switch edge checked after core
+       resets of both phases.
+   * - ECO3
+     - A write accepted at the 4th axi_clk edge after axi_rst_n falls gets no
+       write response, yet sets the mask until the AXI registers clear one
+       edge later.
+     - medium
+     - BEAM_MUTE is cleared by the synchronized AXI reset at the same edge as
+       every AXI register, and that window is written in the interface
+       specification as for other transfers lost to a reset.
+     - ``test=mute``: axi_rst_n alone in mid-traffic, with writes near its
+       assertion.
+   * - ECO4
+     - Writes can be accepted every 6 core edges. A pending register with a
+       delay counter loses a value when a second write comes before the
+       first takes effect.
+     - low
+     - The delay is a fixed pipeline of the AXI register and the core copy,
+       so each write takes effect at its own A + 2.
+     - ``test=mute``: writes at the minimum spacing.
+   * - ECO5
+     - The frozen write decode answers OKAY only below 0x038, so a write to
+       BEAM_MUTE would update the register and answer SLVERR.
+     - low
+     - The write range includes 0x038; 0x03C stays SLVERR. Bits [31:8] read
+       0 and ignore writes.
+     - ``test=mute``: responses at 0x038 and 0x03C, read-back, strobes.
+   * - ECO6
+     - The fan-in of prec_out_data holds the release's worst setup path
+       (prec_out_ready to prec_out_data, +15.2 ps at SS) and the fan-in of
+       s_axi_rdata its worst hold path (+1.3 ps at FF).
+     - medium
+     - The mask gates sit on the data side of the output register, not on
+       the pop enable, and the ECO repairs in func and shift.
+     - Sign-off slack of the ECO level in both modes at every corner.
+   * - ECO7
+     - The 8 new AXI flops share one enable, so synthesis of the patched copy
+       gives them a new clock gate, and copying cones gives them no scan flop,
+       chain position or clock leaf.
+     - medium
+     - The ECO script swaps them to scan flops, stitches them into chain 7,
+       hangs them and the gate on leaves of the existing tree, and lists each
+       added cell as an exception of the frozen check.
+     - ``make scan-shift`` and the clock report on the ECO layout; sign-off
+       clocks and shift hold.
+   * - ECO8
+     - design.json names the frozen RTL, so the rtl and bench checks of the
+       ECO netlist would compare it with RTL that has no BEAM_MUTE.
+     - medium
+     - The ECO level has its own design file that names the patched copy and
+       its bench, with the new netlist as files.synth.
+     - A full sign-off run of signoff/prec_slice_mute.toml.

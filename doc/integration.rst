@@ -114,7 +114,8 @@ Scan
 
 Scan is full, in 8 chains. Chains 0 to 6 hold core_clk flops (about 880 to
 950 each) and chain 7 the 357 axi_clk flops. scan_en must be 0 in functional
-mode. The scan flops are inverting (SDFHx1), so a chain inverts at every
+mode. Inside the block it drives one buffer, the root of a tree that reaches
+every SE pin, so you can treat it as an ordinary input. The scan flops are inverting (SDFHx1), so a chain inverts at every
 stage. The chains are cut by location, and a cut never falls inside a
 return-link station. The flow writes each chain's order beside the routed
 database (scan_chains.txt), and ``make scan-shift`` shifts a pattern through
@@ -189,8 +190,8 @@ The macros have a typical view only, which is read at every corner with the
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist contains the stitched scan chains and 62,292 cells. Fill and tap
-cells are left out. The build fails if any scan flop has its SI open or tied.
+The netlist contains the stitched scan chains and 57,744 cells in the build of
+release 1.0.1. Fill and tap cells are left out. The build fails if any scan flop has its SI open or tied.
 
 The parasitics come from extract_parasitics with the kit's rcx_patterns.rules.
 ASAP7 has one set of extraction rules, so the SS, TT and FF files are the same

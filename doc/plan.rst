@@ -425,6 +425,34 @@ path (814 on core_clk, 357 on axi_clk) from the clock's mean register arrival.
 The slew column covers every clock pin, buffers, gates, registers and macros
 alike. The worst station scan link has 21.1 ps of hold slack at the fast corner.
 
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+scan_en reaches 6,971 SE pins: every scan flop and every clock gate, clones
+included. Placement's repair buffers it only roughly, and the clock tree stage
+then moves and clones gates, so that stage removes those buffers once the
+gates are placed and builds a tree of its own from the SE pins up.
+
+======  ========================  ============================================  =====
+level   cell                      drives                                        cells
+======  ========================  ============================================  =====
+root    BUFx2 to BUFx24, sized    the groups, from 3 um inside the scan_en pin  1
+group   BUFx2 to BUFx24, sized    at most 8 branches within 160 um              6
+branch  BUFx2 to BUFx24, sized    at most 8 leaves within 80 um                 42
+leaf    BUFx2 to BUFx24, sized    at most 24 SE pins within 40 um, or one       332
+                                  station row
+======  ========================  ============================================  =====
+
+Edges longer than 70 um get repeaters, 11 in all. Each of the 47 station rows
+has a leaf of its own at the corridor's west edge, like the clock tree's, since
+the corridor is blocked on M3 outside the rows and an SE net can reach a
+station flop only along its row. Any other driver whose loads centre in the
+corridor sits at its nearer edge. Each buffer is sized from the root down to
+the smallest that gives at most 120 ps of slew at its loads at the slow corner
+on placement estimates, well under the 320 ps limit, since routed SE wires run
+long across the stream-buffer and bank regions. scan_en is held by case
+analysis in both modes, so the tree is timed only for slew.
+
 Floorplan
 ---------
 
@@ -656,6 +684,64 @@ The feed points in the sign-off configuration follow the M9 straps. The
 floorplan stage writes them again from its database with scripts/bumps.tcl,
 which reads the pad lattice from the flow settings and stops if a pad whose
 centre lies in the core covers no M9 strap of its rail.
+
+Flow
+----
+
+The flow runs from RTL to GDS in Yosys and OpenROAD scripts under flow/, one
+script a stage. Each stage reads the previous stage's database from
+build/flow/lanes1 and writes its own, and make runs a stage again when the
+content of its inputs changes.
+
+==========  ==========================  ===================================================
+stage       scripts                     result
+==========  ==========================  ===================================================
+synth       synth.tcl                   prec_slice.v, mapped at SS, clock gates on scan_en
+floorplan   floorplan.tcl, pdn.tcl      2_floorplan.odb: outline, macros, pins, stations,
+                                        power grid
+scan        scan.tcl                    3_scan.odb: scan flops in place of plain flops
+place       place.tcl, stitch.tcl       4_place.odb: placed, chains stitched, repaired
+cts         cts.tcl, scan_enable.tcl    5_1_cts.odb: both clock trees, scan enable tree
+cts_repair  cts_repair.tcl,             5_cts.odb: setup and hold repair in func, then
+            cts_hold_shift.tcl          hold repair in shift
+groute      groute.tcl                  5_groute.odb: global route, repaired twice
+droute      droute.tcl                  6_final.odb: detailed route
+eco         eco.tcl                     7_1_eco.odb (func pass), 7_eco.odb (shift pass)
+gds         gds.py                      7_eco.gds
+==========  ==========================  ===================================================
+
+The ECO stage works on the extracted routed wires. Its func pass repairs slew,
+capacitance, setup and hold, and its shift pass puts a delay cell at each
+endpoint that misses hold, so that no shared input is slowed where only the
+functional constraints can see it. Each pass routes only the nets of new or
+changed cells. Each pass fails when a setup, hold, slew or capacitance
+violation is left in its mode, and names every one. The shift pass ends the
+stage, so it judges the functional constraints as well.
+
+Repeatable build
+~~~~~~~~~~~~~~~~
+
+Two builds of one commit give the same bytes in every stage result and view,
+so the committed views can be compared with a fresh build. Three things make
+that hold.
+
+Synthesis leaves internal buses whole. Written out after every pass, two
+syntheses were equal up to abc and differed from splitnets on: the same gates,
+with nets named differently, which was enough to change placement. splitnets
+creates the single-bit wires in the order of the old wires' memory addresses,
+and that order moved with the length of the build folder's path and with the
+parser's threads. Without splitnets, five syntheses from folders with paths of
+different lengths, with one parser thread and with four, gave the same
+netlist.
+
+Every OpenROAD stage runs at a thread count that its script fixes: four, and
+eight for detailed routing in the route and ECO stages. make's THREADS sets
+only the sign-off run's jobs. The checks of repeatability were made at these
+counts.
+
+The GDS is written without library and cell dates, and the hand-off SPEF
+with an empty date. ``make stage-hashes`` prints the hash of each stage's
+result and of each view, which is how two builds are compared.
 
 Model accuracy
 --------------
