@@ -451,7 +451,9 @@ corridor sits at its nearer edge. Each buffer is sized from the root down to
 the smallest that gives at most 120 ps of slew at its loads at the slow corner
 on placement estimates, well under the 320 ps limit, since routed SE wires run
 long across the stream-buffer and bank regions. scan_en is held by case
-analysis in both modes, so the tree is timed only for slew.
+analysis in both modes, so the tree is timed only for slew. On the routed
+wires of release 1.0.1 the worst SE pin sees 132.9 ps at the slow corner, at
+a station flop.
 
 Floorplan
 ---------
@@ -624,18 +626,28 @@ Measured drop
 
 The first figures come from sign-off's ir check on the routed database of
 the second sign-off run with only this grid built again on it. The release
-column is the routed design of the release run (release 1.0, commit 77379e2),
-at 162.0 mW.
+columns are the routed designs of the release runs, release 1.0 (commit
+77379e2) at 162.0 mW and release 1.0.1 (commit d51a5f4) at 162.3 mW.
 
-=====  ===========================  ===========================  ===========================
-rail   previous grid                this grid, second run's       release run
-                                    routing
-=====  ===========================  ===========================  ===========================
-VDD    7.63% (53.4 mV) at           1.51% (10.6 mV) at            1.51% (10.6 mV) at
-       u_sbuf.g_beam[3]             u_sbuf.g_beam[0]              u_sbuf.g_beam[0]
-VSS    7.31% (51.2 mV) at           1.69% (11.9 mV) at            1.87% (13.1 mV) at a macro
-       u_bank.g_bank[7]             u_bank.g_bank[7]              clock buffer at (190.0, 67.5)
-=====  ===========================  ===========================  ===========================
+=====  ======================  ======================  ======================  ======================
+rail   previous grid           this grid, second       release 1.0             release 1.0.1
+                               run's routing
+=====  ======================  ======================  ======================  ======================
+VDD    7.63% (53.4 mV) at      1.51% (10.6 mV) at      1.51% (10.6 mV) at      1.51% (10.6 mV) at
+       u_sbuf.g_beam[3]        u_sbuf.g_beam[0]        u_sbuf.g_beam[0]        u_sbuf.g_beam[0]
+VSS    7.31% (51.2 mV) at      1.69% (11.9 mV) at      1.87% (13.1 mV) at a    1.70% (11.9 mV) at the
+       u_bank.g_bank[7]        u_bank.g_bank[7]        macro clock buffer at   same macro clock
+                                                       (190.0, 67.5)           buffer
+=====  ======================  ======================  ======================  ======================
+
+The load behind these figures is the power check's total on the sustained
+workload at TT. Of release 1.0.1's 162.3 mW, 141.9 mW is macro power. The
+check's instance table gives 93.9 mW of it from the macros' Liberty views,
+which carry internal power and leakage (5.5 mW for each fakeregfile and
+2.8 mW for each fakeram at the workload's activity), and the check adds the
+full-load estimates of 4, 3 and 2 mW a macro, 48 mW in all, on top. Each
+macro's power is thus counted from both sources, which makes the drop
+pessimistic, and every figure here is an estimate.
 
 On the previous grid the M8 sheet alone took 35 mV on VDD and 44 mV on VSS
 at those macros, since its 1.6 um straps were 40 um apart. The straps from M8

@@ -16,8 +16,16 @@ first sign-off       43e5b39  GDS, sign-off   -21.9     -0.205    -22.8     0   
 second sign-off      986be51  GDS, sign-off   met       0         -25.6     0         0      52.2%                second_signoff.rst
 third sign-off       12d4591  ECO, sign-off   -15.0     -0.037    +4.4      0         0      50.9%                third_signoff.rst
 fourth sign-off      1362a08  ECO, sign-off   +5.4      0         +4.3      0         0      50.9%                fourth_signoff.rst
-release 1.0          77379e2  clean build     +15.2     0         +1.3      0         0      50.8%                release.rst
+release 1.0          77379e2  clean build     +15.2     0         +1.3      0         0      50.8%                release.rst (1.0's
+                                                                                                    record at e9f1f45)
+1.0.1 development    3fa4cfa  detailed route  n/a       n/a       n/a       0         1      n/a                  release.rst
+1.0.1 development    02d1f17  clean pair,     +12.0     0         +4.1      0         0      50.9%                release.rst
+                              sign-off
+release 1.0.1        d51a5f4  clean pair,     +12.0     0         +4.1      0         0      50.9%                release.rst
+                              sign-off
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
+
+The synthesis runs that found why builds differed: repeatable_build.rst.
 
 Unit runs that decided the RTL (not part of the repository's flow):
 engine_rework.rst and lane_timing.rst. Constraint fix: early_sdc.rst.

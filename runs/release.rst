@@ -1,81 +1,166 @@
-Release 1.0
-===========
+Release 1.0.1
+=============
 
-The release build started from a clean clone of commit 39d6725 with an empty
-build folder and an empty HOME, and ran ``make signoff THREADS=10
-SIGNOFF_ARGS=--record``. Its sign-off run failed slack, and the cause was
-found in the ECO stage::
+Release 1.0 (commit 77379e2) was signed off on a build that had been rebuilt
+from the ECO stage after a fix and run again after its views were committed.
+A clean build of its commit later ended::
 
-   fail setup/func/SS: -0.027391 ns (at least 0), prec_out_ready to prec_out_data[2]$_SDFFE_PP0P_/D; 28 of 14917 endpoints miss, by 0.439 ns in all
+   SIGNOFF FAIL prec_slice (not signed off): 27 passed; failed: electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults
 
-The routed database met setup (+16.3 ps) and missed shift-mode hold by
-1.4 ps at FF on u_regs.u_status.event_q[7]. The shift pass of the ECO stage
-put hold buffers on the prec_out_ready input, which every path from that port
-shares, and the shift session cannot see the functional setup that they
-took. The ECO stage now puts a delay cell at each failing endpoint's own pin
-in the shift pass (commit 4fe3a87). The same clone was then brought to that
-commit, and the stage stamps rebuilt the ECO stage and everything after it
-(8 delay cells, shift hold -1.4 to +4.2 ps at FF, func setup +16.1 ps).
+rebuilt failed because synthesis did not repeat (runs/repeatable_build.rst),
+and electrical because two cloned clock gates kept an SE driver 135 um away
+(0.374 ns of slew against 0.32). Release 1.0.1 changes only the flow: a scan
+enable tree in the clock tree stage, internal buses left whole in synthesis,
+no dates in the GDS and the SPEF view, and an ECO stage that fails on any
+violation left.
 
-Synthesis in this build named some carry-tree buffer nets differently from
-the development build, so the layout differed slightly and the committed
-Liberty views no longer matched. The views of this build were committed
-(77379e2), the clone brought to that commit, and ``make signoff`` run again.
-Nothing was rebuilt. Its sign-off run ended::
+Development builds
+------------------
+
+Two clean clones of 3fa4cfa were built side by side. Synthesis, floorplan,
+scan and placement gave equal results, and detailed routing failed in both
+with one marker::
+
+   violation type: Short
+   	srcs: obstruction:  net:scan_enable_leaf_977_out
+   	bbox = (82.0440, 90.5170) - (82.0620, 90.5570) on Layer M3
+
+The leaf sat at the corridor's east edge and drove 24 station flops over seven
+rows, so its net had to run north to south inside the corridor, where M3 is
+blocked outside the station rows. Station flops now get one leaf a row from
+the corridor's west edge, as the clock tree gives them (02d1f17). Both clones
+were brought to that commit and continued from the tree stage. Every stage
+result and view was equal in the two, sign-off passed every check but
+rebuilt (the Liberty views of release 1.0 were still committed) and the
+project's checks passed. The views of that build were committed as d51a5f4, the commit of release
+1.0.1.
+
+The ECO stage's failure was seen once on a bad input. The driver of the
+widest data net of release 1.0's final database was downsized to BUFx2 by
+tests/eco_fault/weaken_driver.tcl, and the shift pass run on it::
+
+   weaken_driver: place6955 (BUFx6f_ASAP7_75t_R) on net6955, fanout 75, now BUFx2_ASAP7_75t_R
+   7_eco: before, worst hold 4.2 ps, worst setup 7358.0 ps, 76 slew or capacitance violations
+   7_eco: left in shift: electrical _47085_/A -55.19
+   7_eco: FAIL, 152 violations named above remain
+
+with exit status 1: 76 slew violations named in shift and the same 76 in
+func. On release 1.0's database itself the pass ended ``no setup, hold, slew
+or capacitance violation left``.
+
+Release builds
+--------------
+
+Two clean clones of d51a5f4, build A and build B, each with an empty build
+folder and an empty HOME, ran side by side::
+
+   make signoff THREADS=6 SIGNOFF_ARGS=--record
+
+Build A is the release run. Both ended::
 
    SIGNOFF PASS prec_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-and the project's checks passed: clock report, scan shift (8 chains), pin
-order (return link aligned, window x 57.120 to 87.776 um on both edges),
-floorplan, Vt mix (1.2% SLVT in the final layout), bus plan and the
-four-state reset check (360 checks). runs/signoff.csv holds the figures of
-this run. Then ``signoff run signoff/prec_slice.toml --release`` on the same
-build ended::
+and every project check passed in both: clock report, scan shift (8 chains,
+256 bits each), pin order (return link aligned, window x 57.120 to
+87.776 um on both edges), floorplan, Vt mix (0.2% SLVT placed, 1.4% in the
+final layout), bus plan and the four-state reset check (360 passed, 0
+failed). rebuilt passed in both against the committed views, without
+``make handoff-views``. The two runs wrote the same runs/signoff.csv. Then,
+on build A::
+
+   signoff run signoff/prec_slice.toml --release -j 6 --out build/signoff/release
+
+ended::
 
    SIGNOFF PASS prec_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
-with the record check passing against the figures just written. ``make
-handoff`` on the same build then found every view up to date.
+No stage was rebuilt by hand and nothing was committed or changed during the
+runs. Build A took 70.7 minutes and build B 72.5 minutes from the clone to the
+end of the project's checks, sign-off included.
 
-Main figures of the release (the tool's figures, estimates where they rest on
-the macro models):
+The ECO stage repaired what the routed wires had cost (the shift pass found
+nothing to do)::
+
+   7_1_eco: before, worst hold -3.1 ps, worst setup -33.2 ps, 0 slew or capacitance violations
+   7_1_eco: 34 cells added, 4 resized or moved, 82 nets to route again
+   7_1_eco: after, worst hold 4.1 ps, worst setup 12.2 ps, 0 slew or capacitance violations
+   7_1_eco: no setup, hold, slew or capacitance violation left
+   7_eco: nothing to repair
+   7_eco: no setup, hold, slew or capacitance violation left
+
+Stage times in build A: synthesis 51 s, placement 334 s, clock and scan
+enable trees 87 s, repair on the tree 92 s and 40 s in shift, global route
+246 s, detailed route 692 s, ECO 568 s (func) and 80 s (shift), GDS 41 s,
+final reports 62 s, hand-off views 219 s.
+
+Stage hashes
+------------
+
+``make stage-hashes`` in each build, the first 16 hex digits of each SHA-256.
+7_1_eco and 7_eco are the same database because the shift pass had nothing
+to repair. The three SPEF views are one extraction.
+
+===============  =======================  ================  ================
+stage            file                     build A           build B
+===============  =======================  ================  ================
+synth            prec_slice.v             c24ea47ce7ef8e4d  c24ea47ce7ef8e4d
+floorplan        2_floorplan.odb          c8e5e516f53219fe  c8e5e516f53219fe
+scan             3_scan.odb               abc3730681bd9c25  abc3730681bd9c25
+place            4_place.odb              a35559071ef19ad0  a35559071ef19ad0
+cts              5_1_cts.odb              8b7b04c58c10b115  8b7b04c58c10b115
+cts_repair       5_cts.odb                1a0d8a9a8870a2a0  1a0d8a9a8870a2a0
+groute           5_groute.odb             af665d55d7c40f3f  af665d55d7c40f3f
+droute           5_route.odb              3145d8ddc48fdf16  3145d8ddc48fdf16
+droute, filled   6_final.odb              00be11da5ecd7d97  00be11da5ecd7d97
+droute, filled   6_final.def              092ec55d40608f7c  092ec55d40608f7c
+eco, func pass   7_1_eco.odb              a0c9d739a7b205bb  a0c9d739a7b205bb
+eco, func pass   7_1_eco.def              994a9997d6eb2ef9  994a9997d6eb2ef9
+eco, shift pass  7_eco.odb                a0c9d739a7b205bb  a0c9d739a7b205bb
+eco, shift pass  7_eco.def                994a9997d6eb2ef9  994a9997d6eb2ef9
+eco, shift pass  7_eco.v                  9005f83f009f8074  9005f83f009f8074
+gds              7_eco.gds                7365ad26b82a8d74  7365ad26b82a8d74
+hand-off view    prec_slice.gds           7365ad26b82a8d74  7365ad26b82a8d74
+hand-off view    prec_slice.v             9005f83f009f8074  9005f83f009f8074
+hand-off view    prec_slice_SS.spef       cf11422eca9fc9d8  cf11422eca9fc9d8
+hand-off view    prec_slice_TT.spef       cf11422eca9fc9d8  cf11422eca9fc9d8
+hand-off view    prec_slice_FF.spef       cf11422eca9fc9d8  cf11422eca9fc9d8
+hand-off view    prec_slice_func_SS.sdc   e73e7443626e9bad  e73e7443626e9bad
+hand-off view    prec_slice_func_TT.sdc   7a3036e7d3644638  7a3036e7d3644638
+hand-off view    prec_slice_func_FF.sdc   857de56a6880ea8d  857de56a6880ea8d
+hand-off view    prec_slice_shift_SS.sdc  b73921f90f96dbe9  b73921f90f96dbe9
+hand-off view    prec_slice_shift_TT.sdc  ba578cd077197a5a  ba578cd077197a5a
+hand-off view    prec_slice_shift_FF.sdc  0c6d68a86e329a28  0c6d68a86e329a28
+hand-off view    prec_slice.lef           3a539f6a3b2c2b3b  3a539f6a3b2c2b3b
+hand-off view    prec_slice_SS.lib        b4e80653b50a8ca3  b4e80653b50a8ca3
+hand-off view    prec_slice_TT.lib        73f2d13353d9f20b  73f2d13353d9f20b
+hand-off view    prec_slice_FF.lib        eed7881f066bae11  eed7881f066bae11
+hand-off view    prec_slice.pins          7a2db5be53052fab  7a2db5be53052fab
+===============  =======================  ================  ================
+
+Main figures
+------------
+
+The sign-off command's figures, estimates where they rest on the macro
+models.
 
 ==========================  ===================================================
 item                        result
 ==========================  ===================================================
-setup, worst                +15.2 ps (func SS); +143.7 ps TT, +211.5 ps FF
-hold, worst                 +1.3 ps (func FF); shift +4.2 ps at FF
-port skew, core_clk         21.4 ps SS, 12.8 ps TT, 8.8 ps FF (818 registers)
-clock-pin slew, TT          37.2 ps of 60
-mean clock arrival, SS      core_clk 332 ps, axi_clk 347 ps
-static IR drop              1.51% VDD, 1.87% VSS at 162.0 mW
-placed cells, utilization   57,069, 50.8%
-wire length                 375.6 mm, 0 router violations, drc and lvs pass
+setup, worst                +12.0 ps (func SS); +148.5 ps TT, +211.0 ps FF
+hold, worst                 +4.1 ps at FF, func and shift
+port skew, core_clk         20.5 ps SS, 14.2 ps TT, 12.7 ps FF (818 registers)
+clock-pin slew, TT          40.2 ps of 60
+mean clock arrival, SS      core_clk 326 ps, axi_clk 342 ps
+worst slew                  282 ps of 320 at SS (an SI pin)
+static IR drop              1.51% VDD, 1.70% VSS at 162.3 mW
+placed cells, utilization   57,726, 50.9%
+wire length                 378.0 mm, 0 router violations, drc and lvs pass
 return link on M5/M7        87% of 47.1 mm
 ==========================  ===================================================
 
-The project's clock report on the same layout read core_clk insertion from
-283.8 to 380.8 ps at the slow corner (97.0 ps over all sinks, clock-gate pins
-included) and 177.3 to 232.9 ps at the fast corner.
-
-Flow stage times in the clean build: synthesis 68 s, placement 500 s, clock
-tree repair 126 s, global route 329 s, detailed route 820 s, ECO 58 s (func,
-nothing to repair) and 579 s (shift), GDS 54 s, final reports 67 s, hand-off
-views about 5 minutes, sign-off 15 minutes at 12 jobs.
-
-Hand-off views built by ``make handoff`` in this build (bytes):
-
-==============================  ===========
-file                            size
-==============================  ===========
-prec_slice.gds                  84,221,484
-prec_slice.lef (committed)      143,869
-prec_slice_SS.lib (committed)   717,910
-prec_slice_TT.lib (committed)   717,509
-prec_slice_FF.lib (committed)   716,021
-prec_slice.pins (committed)     49,102
-prec_slice.v                    6,495,137
-prec_slice_SS/TT/FF.spef        81,274,559 each (one extraction)
-prec_slice_func_SS/TT/FF.sdc    305,987 to 306,308
-prec_slice_shift_SS/TT/FF.sdc   304,532 each
-==============================  ===========
+Against release 1.0 the routed design has 657 more cells. The scan enable
+tree's 392 cells take the place of the 150 buffers that placement had put on
+scan_en. The synthesized netlist has the same 51,396 cells (sign-off's count)
+as before, with other net names, and the rest comes from the repairs of the
+placement that followed from it. Setup slack fell from +15.2 to +12.0 ps, and
+the worst hold rose from +1.3 to +4.1 ps.

@@ -48,9 +48,9 @@ parser threads, paths of 3 lengths
 ==================================================  ====  ==============
 
 Thread counts and path lengths only changed the memory layout, and so the
-order. The flow now
-leaves internal buses whole (commit 3fa4cfa): the netlist keeps the same
-51,414 cells, and its internal buses are written as vectors.
+order. The flow now leaves internal buses whole (commit 3fa4cfa): the netlist
+keeps the same 51,414 cells in Yosys's count, and its internal buses are
+written as vectors.
 
 Files with dates
 ----------------
