@@ -1,0 +1,782 @@
+Per-beam output mute (ECO 1): register BEAM_MUTE and the zeroing at the output register,
+the reference model and the testbench run test=mute. Applied with patch -p1 to a copy of
+the frozen tree.
+
+diff --git a/rtl/axi_regs.sv b/rtl/axi_regs.sv
+index 5955788..1b7abd8 100644
+--- a/rtl/axi_regs.sv
++++ b/rtl/axi_regs.sv
+@@ -31,6 +31,7 @@ module axi_regs #(
+   input  logic [3:0]  grp_sel,
+   output logic [15:0] grp_alpha,
+   output logic        grp_enable,
++  output logic [7:0]  beam_mute,
+ 
+   input  logic [7:0]  frame_count,
+   input  logic [1:0]  set_state_a,
+@@ -62,6 +63,7 @@ module axi_regs #(
+   localparam logic [9:0] IDX_ALPHA  = 10'h003;
+   localparam logic [9:0] IDX_STATUS = 10'h004;
+   localparam logic [9:0] IDX_COUNT  = 10'h005;
++  localparam logic [9:0] IDX_MUTE   = 10'h00E;
+   localparam logic [9:0] IDX_GROUP  = 10'h010;
+ 
+   // Write address and data, captured while ready is raised
+@@ -117,13 +119,15 @@ module axi_regs #(
+   logic       wr_hit_cmd;
+   logic       wr_hit_alpha;
+   logic       wr_hit_group;
++  logic       wr_hit_mute;
+   logic       wr_known;
+   logic [3:0] wr_group;
+ 
+   assign wr_hit_cmd   = aw_index_q == IDX_CMD;
+   assign wr_hit_alpha = aw_index_q == IDX_ALPHA;
+   assign wr_hit_group = aw_index_q[9:4] == IDX_GROUP[9:4];
+-  assign wr_known     = (aw_index_q < 10'(IDX_COUNT + 9)) | wr_hit_group;
++  assign wr_hit_mute  = aw_index_q == IDX_MUTE;
++  assign wr_known     = (aw_index_q < 10'(IDX_COUNT + 9)) | wr_hit_mute | wr_hit_group;
+   assign wr_group     = aw_index_q[3:0];
+ 
+   // Writable registers
+@@ -131,6 +135,7 @@ module axi_regs #(
+   logic [15:0] group_alpha_q [16];
+   logic [15:0] group_enable_q;
+   logic        cmd_toggle_q;
++  logic [7:0]  mute_q;
+ 
+   always_ff @(posedge axi_clk) begin
+     if (axi_rst) begin
+@@ -176,9 +181,18 @@ module axi_regs #(
+     end
+   end
+ 
++  always_ff @(posedge axi_clk) begin
++    if (axi_rst) begin
++      mute_q <= 8'd0;
++    end else if (wr_accept & wr_hit_mute & w_strb_q[0]) begin
++      mute_q <= w_data_q[7:0];
++    end
++  end
++
+   assign alpha      = alpha_q;
+   assign grp_alpha  = group_alpha_q[grp_sel];
+   assign grp_enable = group_enable_q[grp_sel];
++  assign beam_mute  = mute_q;
+ 
+   // Write response
+   always_ff @(posedge axi_clk) begin
+@@ -241,6 +255,7 @@ module axi_regs #(
+         10'h00B:    rd_word = {16'd0, count[6*16 +: 16]};
+         10'h00C:    rd_word = {16'd0, count[7*16 +: 16]};
+         10'h00D:    rd_word = {16'd0, count[8*16 +: 16]};
++        IDX_MUTE:   rd_word = {24'd0, mute_q};
+         default:    rd_known = 1'b0;
+       endcase
+     end
+diff --git a/rtl/out_merge.sv b/rtl/out_merge.sv
+index efafaeb..4dede9e 100644
+--- a/rtl/out_merge.sv
++++ b/rtl/out_merge.sv
+@@ -13,6 +13,8 @@ module out_merge #(
+   output logic                 credit_ok,
+   input  logic                 credit_take,
+ 
++  input  logic [7:0]           beam_mute,
++
+   output logic                 prec_out_valid,
+   input  logic                 prec_out_ready,
+   output logic [35:0]          prec_out_data
+@@ -72,6 +74,22 @@ module out_merge #(
+     end
+   end
+ 
++  // Beam mute
++  logic [7:0]   mute_core_q;
++  logic [35:0]  head;
++  logic [35:0]  head_muted;
++
++  // Sample the mask on every edge, with no reset and no synchronizer, because
++  // axi_clk is a divided copy of core_clk and the path is timed in one cycle.
++  always_ff @(posedge clk) begin
++    mute_core_q <= beam_mute;
++  end
++
++  assign head = mem[rd_ptr];
++
++  // Clear sat, i and q of a muted beam
++  assign head_muted = mute_core_q[head[32:30]] ? {1'b0, head[34:30], 15'd0, 15'd0} : head;
++
+   // Output register
+   always_ff @(posedge clk) begin
+     if (rst_port) begin
+@@ -79,7 +97,7 @@ module out_merge #(
+       prec_out_data <= '0;
+     end else if (pop) begin
+       prec_out_valid <= 1'b1;
+-      prec_out_data <= mem[rd_ptr];
++      prec_out_data <= head_muted;
+     end else if (prec_out_ready) begin
+       prec_out_valid <= 1'b0;
+     end
+diff --git a/rtl/prec_slice.sv b/rtl/prec_slice.sv
+index 0e56c7f..faebd1a 100644
+--- a/rtl/prec_slice.sv
++++ b/rtl/prec_slice.sv
+@@ -233,6 +233,8 @@ module prec_slice #(
+   end
+ 
+   // Output merge
++  logic [7:0] beam_mute;
++
+   out_merge #(.LANES(LANES)) u_out (
+     .clk            (core_clk),
+     .rst            (core_rst),
+@@ -241,6 +243,7 @@ module prec_slice #(
+     .lane_data      (lane_out_data),
+     .credit_ok      (credit_ok),
+     .credit_take    (credit_take),
++    .beam_mute      (beam_mute),
+     .prec_out_valid (prec_out_valid),
+     .prec_out_ready (prec_out_ready),
+     .prec_out_data  (prec_out_data)
+@@ -349,6 +352,7 @@ module prec_slice #(
+     .grp_sel        (grp_sel),
+     .grp_alpha      (grp_alpha),
+     .grp_enable     (grp_enable),
++    .beam_mute      (beam_mute),
+     .frame_count    (frame_count),
+     .set_state_a    (set_state_a),
+     .set_state_b    (set_state_b),
+diff --git a/model/prec_model.py b/model/prec_model.py
+index 7324d41..9cb568e 100644
+--- a/model/prec_model.py
++++ b/model/prec_model.py
+@@ -300,6 +300,18 @@ def unpack_output(word):
+     }
+ 
+ 
++# BEAM_MUTE at the output register
++def mute_output(word, mask):
++    fields = unpack_output(word)
++    if not (mask >> fields["beam"]) & 1:
++        return word
++    return pack_output(0, 0, fields["beam"], fields["sof"], fields["eof"], False)
++
++
++def mute_outputs(words, mask):
++    return [mute_output(word, mask) for word in words]
++
++
+ # channel set words
+ def pack_record(frame, group, rows):
+     words = [(frame & 0xFF) | ((group & 0xF) << 8)]
+@@ -779,6 +791,36 @@ def selftest():
+     check("disabled group gives zeros", model.counters["VEC_NOGROUP"] == 1)
+     check("symbol for a full buffer is dropped", model.counters["SYM_DROPPED"] == 1)
+ 
++    print("selftest: beam mute", flush=True)
++
++    # build four vectors of outputs with random fields
++    words = []
++    for vector in range(4):
++        for beam in reversed(range(POSITIONS)):
++            i = rng.randint(-16384, 16383)
++            q = rng.randint(-16384, 16383)
++            words.append(pack_output(i, q, beam, vector == 0, vector == 3, rng.random() < 0.5))
++
++    # mute beams 0, 2, 5 and 7
++    mask = 0xA5
++    muted = mute_outputs(words, mask)
++    muted_ok = True
++    kept_ok = True
++    for word, result in zip(words, muted):
++        before = unpack_output(word)
++        after = unpack_output(result)
++        if (mask >> before["beam"]) & 1:
++            zeroed = after["i"] == 0 and after["q"] == 0 and after["sat"] == 0
++            control = all(after[key] == before[key] for key in ("beam", "sof", "eof"))
++            muted_ok = muted_ok and zeroed and control
++        else:
++            kept_ok = kept_ok and result == word
++    check("muted beams leave with i, q and sat cleared", muted_ok)
++    check("unmuted beams leave unchanged", kept_ok)
++    check("mask 0x00 changes nothing and 0xFF clears every sat",
++          mute_outputs(words, 0x00) == words
++          and not any(unpack_output(word)["sat"] for word in mute_outputs(words, 0xFF)))
++
+     passed = sum(checks)
+     failed = len(checks) - passed
+     print(f"{passed} passed, {failed} failed", flush=True)
+diff --git a/tb/prec_slice_tb.sv b/tb/prec_slice_tb.sv
+index 50ec512..20c21b2 100644
+--- a/tb/prec_slice_tb.sv
++++ b/tb/prec_slice_tb.sv
+@@ -21,6 +21,7 @@ module prec_slice_tb;
+   localparam logic [11:0] R_DROPPED    = 12'h02C;
+   localparam logic [11:0] R_SAT        = 12'h030;
+   localparam logic [11:0] R_CLAMPS     = 12'h034;
++  localparam logic [11:0] R_MUTE       = 12'h038;
+   localparam logic [11:0] R_GROUP      = 12'h040;
+ 
+   // Counter indices, in address order from SETS_DONE
+@@ -146,8 +147,13 @@ module prec_slice_tb;
+   logic [31:0]    s_axi_rdata_s;
+   logic [1:0]     s_axi_rresp_s;
+   logic [319:0]   rtn_out_s;
++  longint         prec_out_entry_s = 0;
+ 
+   always @(negedge core_clk) begin
++    // Record the edge at which the presented output entered, which is the last
++    // edge if valid rose there or the previous output left there. cycle already
++    // holds the number of the next edge.
++    if (prec_out_valid && (!prec_out_valid_s || prec_out_ready_s)) prec_out_entry_s = cycle - 1;
+     sym_in_valid_s = sym_in_valid;
+     sym_in_data_s = sym_in_data;
+     prec_out_ready_s = prec_out_ready;
+@@ -323,6 +329,7 @@ module prec_slice_tb;
+   // registers
+   logic [15:0] rm_alpha = '0;
+   logic [16:0] rm_group [16];
++  logic [7:0]  rm_mute = '0;
+ 
+   // alignment
+   logic [39:0] al_q [8][$];
+@@ -370,6 +377,121 @@ module prec_slice_tb;
+   int          chan_transfers = 0;
+   int          vec_info [int];
+ 
++  // ---------------------------------------------------------------------------
++  // Beam mute timeline
++
++  // A change applies to outputs that enter the output register at edge from or
++  // later. An AXI reset clears the mask at an edge that the ports do not show,
++  // so outputs entering from edge early onwards may carry either mask.
++  typedef struct {
++    longint     accept;
++    longint     early;
++    longint     from;
++    logic [7:0] mask;
++    bit         write;
++  } mute_change_t;
++
++  mute_change_t mute_changes [$];
++  longint       mute_accepts [$];
++  int           mute_edge_old = 0;
++  int           mute_edge_new = 0;
++  int           mute_held = 0;
++  int           mute_window = 0;
++  int           mute_either = 0;
++  bit           mute_cleared = 0;
++  int           mute_after_reset = 0;
++  int           mute_sat_masked = 0;
++  int           mute_switch_edges = -1;
++
++  function automatic logic [35:0] muted(input logic [35:0] word, input logic [7:0] mask);
++    if (mask[word[32:30]]) return {1'b0, word[34:30], 30'h0};
++    return word;
++  endfunction
++
++  function automatic void mute_write_seen(input longint accept, input logic [7:0] mask);
++    mute_change_t change;
++    change.accept = accept;
++    change.early = accept + 2;
++    change.from = accept + 2;
++    change.mask = mask;
++    change.write = 1;
++    mute_changes.push_back(change);
++  endfunction
++
++  // record an AXI reset, which clears the register by its 5th edge
++  function automatic void mute_reset_seen(input longint first_edge);
++    mute_change_t change;
++    mute_cleared = 0;
++    change.accept = first_edge;
++    change.early = first_edge + 2;
++    change.from = first_edge + 10;
++    change.mask = '0;
++    change.write = 0;
++    mute_changes.push_back(change);
++  endfunction
++
++  // describe the mask in effect at an entry edge, for failure messages
++  function automatic string mute_context(input longint entry);
++    int k;
++    string text;
++    k = -1;
++    foreach (mute_changes[n]) if (mute_changes[n].from <= entry) k = n;
++    if (k < 0) text = "mask 00";
++    else text = $sformatf("mask %02h from the %s at edge %0d", mute_changes[k].mask,
++                          mute_changes[k].write ? "write accepted" : "AXI reset seen", mute_changes[k].accept);
++    if (k + 1 < mute_changes.size() && mute_changes[k + 1].accept <= entry)
++      text = {text, $sformatf(", next change at edge %0d", mute_changes[k + 1].accept)};
++    return text;
++  endfunction
++
++  // compare an output with its reference under the mask of its entry edge
++  function automatic bit mute_match(input logic [35:0] word, input logic [35:0] expected, input longint entry,
++                                    input longint transfer, input bit tally, output logic [35:0] wanted);
++    int k;
++    logic [7:0] mask;
++    logic [7:0] previous;
++    bit ok;
++    bit window;
++    bit cleared;
++
++    k = -1;
++    foreach (mute_changes[n]) if (mute_changes[n].from <= entry) k = n;
++    mask = (k < 0) ? 8'h00 : mute_changes[k].mask;
++    previous = (k < 1) ? 8'h00 : mute_changes[k - 1].mask;
++    wanted = muted(expected, mask);
++    ok = (word === wanted);
++
++    // allow either mask inside an AXI reset's window, but only one switch
++    window = (k + 1 < mute_changes.size() && !mute_changes[k + 1].write && mute_changes[k + 1].early <= entry);
++    cleared = window && (word === muted(expected, mute_changes[k + 1].mask)) && !ok;
++    if (cleared) ok = 1;
++    if (!ok || !tally) return ok;
++    if (window) begin
++      mute_window++;
++      if (cleared) begin
++        mute_either++;
++        mute_cleared = 1;
++      end else if (mute_cleared && muted(expected, mute_changes[k + 1].mask) !== wanted)
++        fail($sformatf("output entering at edge %0d has the mask from before the AXI reset after one with the cleared mask", entry));
++    end
++
++    // count outputs that tell the old mask from the new one
++    if (k >= 0 && muted(expected, previous) !== wanted) begin
++      if (!mute_changes[k].write) mute_after_reset++;
++      else if (transfer == entry + 1) begin
++        if (mute_switch_edges < 0 || transfer - mute_changes[k].accept < mute_switch_edges)
++          mute_switch_edges = int'(transfer - mute_changes[k].accept);
++        if (entry == mute_changes[k].accept + 2) mute_edge_new++;
++      end
++    end
++    if (k + 1 < mute_changes.size() && mute_changes[k + 1].write && muted(expected, mute_changes[k + 1].mask) !== wanted) begin
++      if (entry == mute_changes[k + 1].accept + 1 && transfer == entry + 1) mute_edge_old++;
++      if (transfer >= mute_changes[k + 1].accept + 3) mute_held++;
++    end
++    if (expected[35] && !word[35]) mute_sat_masked++;
++    return 1;
++  endfunction
++
+   function automatic bit in_window(input int frame);
+     return (frame == ms_n) || (frame == ((ms_n + 1) & 255));
+   endfunction
+@@ -511,10 +633,11 @@ module prec_slice_tb;
+     ch_words.delete();
+   endfunction
+ 
+-  function automatic void sb_output(input logic [35:0] word, input bit in_reset);
++  function automatic void sb_output(input logic [35:0] word, input bit in_reset, input longint entry);
+     int b;
+     int vid;
+     logic [35:0] expected;
++    logic [35:0] wanted;
+     b = int'(word[32:30]);
+     if (exp_q[b].size() == 0) begin
+       if (!in_reset) fail($sformatf("unexpected output %09h on beam %0d", word, b));
+@@ -522,10 +645,10 @@ module prec_slice_tb;
+     end
+     expected = exp_q[b].pop_front();
+     vid = exp_v[b].pop_front();
+-    if (word !== expected)
+-      fail($sformatf("vector %0d group %0d table %0d beam %0d: output %09h, expected %09h (sat %0d/%0d sof %0d/%0d eof %0d/%0d i %0d/%0d q %0d/%0d)",
+-                     vid, vec_info[vid] & 15, vec_info[vid] >> 4, b, word, expected, word[35], expected[35], word[33], expected[33], word[34], expected[34],
+-                     $signed(word[14:0]), $signed(expected[14:0]), $signed(word[29:15]), $signed(expected[29:15])));
++    if (!mute_match(word, expected, entry, cycle, 1, wanted))
++      fail($sformatf("vector %0d group %0d table %0d beam %0d entry %0d: output %09h, expected %09h (sat %0d/%0d sof %0d/%0d eof %0d/%0d i %0d/%0d q %0d/%0d, %s)",
++                     vid, vec_info[vid] & 15, vec_info[vid] >> 4, b, entry, word, wanted, word[35], wanted[35], word[33], wanted[33], word[34], wanted[34],
++                     $signed(word[14:0]), $signed(wanted[14:0]), $signed(word[29:15]), $signed(wanted[29:15]), mute_context(entry)));
+     if (word[35]) count(C_SAT);
+     out_total++;
+     if (out_first < 0) out_first = cycle;
+@@ -604,7 +727,7 @@ module prec_slice_tb;
+       chan_transfers++;
+       sb_chan(chan_in_last_s, chan_in_data_s);
+     end
+-    if (prec_out_valid_s && prec_out_ready_s) sb_output(prec_out_data_s, in_reset);
++    if (prec_out_valid_s && prec_out_ready_s) sb_output(prec_out_data_s, in_reset, prec_out_entry_s);
+ 
+     // output held while stalled
+     if (prev_out_valid && !prev_out_ready && prev_core_high && !in_reset) begin
+@@ -648,11 +771,12 @@ module prec_slice_tb;
+   function automatic bit mapped(input logic [11:0] addr);
+     logic [11:0] a;
+     a = {addr[11:2], 2'b00};
+-    return (a <= 12'h034) || (a >= 12'h040 && a <= 12'h07C);
++    return (a <= 12'h038) || (a >= 12'h040 && a <= 12'h07C);
+   endfunction
+ 
+   function automatic void reg_reset();
+     rm_alpha = '0;
++    rm_mute = '0;
+     for (int g = 0; g < 16; g++) rm_group[g] = 17'h10000;
+   endfunction
+ 
+@@ -689,6 +813,7 @@ module prec_slice_tb;
+       prev_b = 0;
+       prev_r = 0;
+     end
++    if (in_reset && !axi_was_low) mute_reset_seen(cycle);
+     axi_was_low = in_reset;
+ 
+     if (!in_reset) begin
+@@ -731,6 +856,7 @@ module prec_slice_tb;
+         if (raddr == R_ID) exp_rdata = 32'h50524543;
+         else if (raddr == R_CONFIG) exp_rcheck = 0;
+         else if (raddr == R_ALPHA) exp_rdata = {16'h0, rm_alpha};
++        else if (raddr == R_MUTE) exp_rdata = {24'h0, rm_mute};
+         else if (raddr >= R_GROUP && raddr <= 12'h07C) exp_rdata = {15'h0, rm_group[raddr[5:2]]};
+         else if (mapped(raddr) && raddr != R_CMD) exp_rcheck = 0;
+         if (w_acc && waddr == raddr) same_edge++;
+@@ -742,6 +868,12 @@ module prec_slice_tb;
+         if (waddr == R_ALPHA) begin
+           value = strobe({16'h0, rm_alpha}, s_axi_wdata_s, s_axi_wstrb_s);
+           rm_alpha = value[15:0];
++        end else if (waddr == R_MUTE) begin
++          mute_accepts.push_back(cycle);
++          if (s_axi_wstrb_s[0]) begin
++            rm_mute = s_axi_wdata_s[7:0];
++            mute_write_seen(cycle, rm_mute);
++          end
+         end else if (waddr >= R_GROUP && waddr <= 12'h07C) begin
+           value = strobe({15'h0, rm_group[waddr[5:2]]}, s_axi_wdata_s, s_axi_wstrb_s);
+           rm_group[waddr[5:2]] = value[16:0];
+@@ -986,6 +1118,7 @@ module prec_slice_tb;
+   task automatic check_registers(input string where);
+     logic [31:0] value;
+     rd(R_ALPHA, value);
++    rd(R_MUTE, value);
+     for (int g = 0; g < 16; g++) rd(R_GROUP + 12'(4 * g), value);
+   endtask
+ 
+@@ -1375,6 +1508,7 @@ module prec_slice_tb;
+       "resets":       test_resets();
+       "reset_min":    test_reset_min();
+       "cross":        test_cross();
++      "mute":         test_mute();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
+diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
+index fd81960..71806ab 100644
+--- a/tb/tb_tests.svh
++++ b/tb/tb_tests.svh
+@@ -499,7 +499,7 @@
+     logic [31:0] value;
+     logic [1:0] resp;
+     logic [11:0] addr;
+-    logic [11:0] unmapped [$] = '{12'h038, 12'h03C, 12'h080, 12'h084, 12'h0FC, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
++    logic [11:0] unmapped [$] = '{12'h03C, 12'h080, 12'h084, 12'h0FC, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
+     logic [11:0] readonly [$] = '{R_ID, R_CONFIG, R_STATUS, R_SETS_DONE, R_SETS_BAD, R_SETS_STALE, R_SETS_LATE,
+                                   R_NOGROUP, R_INCOMPLETE, R_DROPPED, R_SAT, R_CLAMPS};
+     int seen;
+@@ -527,7 +527,7 @@
+ 
+     $display("axi: read-write registers with random strobes");
+     for (int k = 0; k < 60; k++) begin
+-      addr = ($urandom_range(0, 3) == 0) ? R_ALPHA : R_GROUP + 12'(4 * $urandom_range(0, 15));
++      addr = ($urandom_range(0, 3) == 0) ? ($urandom_range(0, 1) ? R_ALPHA : R_MUTE) : R_GROUP + 12'(4 * $urandom_range(0, 15));
+       axi_check(addr | 12'($urandom_range(0, 3)), $urandom(), 4'($urandom_range(0, 15)));
+     end
+     check_registers("strobes");
+@@ -1000,9 +1000,18 @@
+   // Cross-check with the reference model's vectors
+ 
+   logic [35:0] cap_q [$];
++  longint      cap_entry_q [$];
++  longint      cap_cycle_q [$];
+   bit          cap_enable = 0;
++  logic [7:0]  case_masks [$];
+ 
+-  always @(posedge core_clk) if (cap_enable && core_rst_n && prec_out_valid_s && prec_out_ready_s) cap_q.push_back(prec_out_data_s);
++  always @(posedge core_clk) begin
++    if (cap_enable && core_rst_n && prec_out_valid_s && prec_out_ready_s) begin
++      cap_q.push_back(prec_out_data_s);
++      cap_entry_q.push_back(prec_out_entry_s);
++      cap_cycle_q.push_back(cycle);
++    end
++  end
+ 
+   function automatic int data_lines(input string path);
+     int fd;
+@@ -1056,6 +1065,10 @@
+     int fd;
+     string line;
+     int matched;
++    bit muting;
++
++    // skip the model's SAT_COUNT when a beam is muted
++    muting = (rm_mute != 0);
+ 
+     base = {"tests/cases/", name};
+     n_chan = data_lines({base, ".chan.hex"});
+@@ -1109,6 +1122,8 @@
+     for (int k = 0; k < n_chan; k++) chan_q.push_back(chan[k]);
+     for (int k = 0; k < n_out; k++) file_q[outs[k][32:30]].push_back(outs[k]);
+     cap_q.delete();
++    cap_entry_q.delete();
++    cap_cycle_q.delete();
+     cap_enable = 1;
+ 
+     for (int k = 0; k < n_sym; k++) begin
+@@ -1121,6 +1136,14 @@
+       sym_q.push_back(syms[k]);
+       sym_gap_q.push_back(0);
+     end
++
++    // change the mute mask while the case streams
++    foreach (case_masks[k]) begin
++      cycles($urandom_range(20, 60));
++      $display("cross: %s, BEAM_MUTE %02h in traffic", name, case_masks[k]);
++      wr(R_MUTE, {24'h0, case_masks[k]});
++    end
++    if (case_masks.size() != 0 || muting) want[C_SAT] = -1;
+     drain();
+     cap_enable = 0;
+ 
+@@ -1132,8 +1155,10 @@
+       if (file_q[b].size() == 0) fail($sformatf("cross %s: output %09h on beam %0d beyond the model's", name, cap_q[k], b));
+       else begin
+         logic [35:0] expected;
++        logic [35:0] wanted;
+         expected = file_q[b].pop_front();
+-        if (cap_q[k] !== expected) fail($sformatf("cross %s: output %0d is %09h, model %09h", name, k, cap_q[k], expected));
++        if (!mute_match(cap_q[k], expected, cap_entry_q[k], cap_cycle_q[k], 0, wanted))
++          fail($sformatf("cross %s: output %0d is %09h, model %09h (%s)", name, k, cap_q[k], wanted, mute_context(cap_entry_q[k])));
+         else matched++;
+       end
+     end
+@@ -1167,3 +1192,230 @@
+     foreach (cases[k]) run_case(cases[k]);
+     report_figures(1);
+   endtask
++
++  // ---------------------------------------------------------------------------
++  // Beam mute
++
++  logic [7:0] mute_mask = '0;
++  int         mute_pairs_tight = 0;
++
++  task automatic mute_write(input logic [7:0] mask);
++    logic [1:0] resp;
++    axi_write(R_MUTE, {24'h0, mask}, 4'hF, resp);
++    if (resp !== 2'b00) fail($sformatf("BEAM_MUTE write answered %0d", resp));
++    mute_mask = mask;
++  endtask
++
++  // keep the symbol stream going
++  task automatic mute_feed();
++    if (sym_q.size() < 400) begin
++      queue_frame(60, four_groups, 0, 0, 2048);
++      send_vecs();
++    end
++  endtask
++
++  // Keep both write channels valid across the first acceptance, so that the
++  // slave takes the second write at its minimum spacing.
++  task automatic mute_pair(input logic [7:0] first, input logic [7:0] second);
++    int taken;
++    int waited;
++    longint spacing;
++    @(posedge axi_clk);
++    tb_s_axi_awvalid <= 1'b1;
++    tb_s_axi_awaddr <= R_MUTE;
++    tb_s_axi_wvalid <= 1'b1;
++    tb_s_axi_wdata <= {24'h0, first};
++    tb_s_axi_wstrb <= 4'hF;
++    taken = 0;
++    waited = 0;
++    while (taken < 2 && waited < 40) begin
++      @(posedge axi_clk);
++      waited++;
++      if (s_axi_awvalid_s && s_axi_awready_s) begin
++        taken++;
++        tb_s_axi_wdata <= {24'h0, second};
++      end
++    end
++    tb_s_axi_awvalid <= 1'b0;
++    tb_s_axi_wvalid <= 1'b0;
++    mute_mask = second;
++    cycles(8);
++    if (taken < 2) begin
++      fail($sformatf("BEAM_MUTE pair %02h %02h: %0d of 2 writes taken", first, second, taken));
++      return;
++    end
++
++    // measure the spacing of the accepting edges
++    spacing = mute_accepts[mute_accepts.size() - 1] - mute_accepts[mute_accepts.size() - 2];
++    $display("mute: writes %02h and %02h accepted %0d core_clk edges apart", first, second, spacing);
++    if (spacing < 6) fail($sformatf("two writes accepted %0d core_clk edges apart, minimum 6", spacing));
++    if (spacing == 6) mute_pairs_tight++;
++  endtask
++
++  task automatic test_mute();
++    logic [31:0] value;
++    logic [1:0] resp;
++    int waited;
++    int seen;
++    logic [7:0] pairs [8] = '{8'h0F, 8'hF0, 8'hFF, 8'h00, 8'h00, 8'hFF, 8'h81, 8'h18};
++    watchdog_cycles = 60000;
++    init_run();
++    lat_enable = 0;
++
++    $display("mute: reset value, strobes and responses");
++    axi_read(R_MUTE, value, resp);
++    if (value !== 32'h0 || resp !== 2'b00) fail($sformatf("BEAM_MUTE reset value %08h, response %0d", value, resp));
++    axi_write(R_MUTE, 32'hFFFF_FFFF, 4'hF, resp);
++    if (resp !== 2'b00) fail($sformatf("BEAM_MUTE write answered %0d", resp));
++    rd(R_MUTE, value);
++    if (value !== 32'h0000_00FF) fail($sformatf("BEAM_MUTE reads %08h after writing all ones", value));
++    axi_write(R_MUTE, 32'h0, 4'hE, resp);
++    rd(R_MUTE, value);
++    if (value !== 32'h0000_00FF) fail($sformatf("BEAM_MUTE reads %08h after a write with WSTRB[0] clear", value));
++    axi_write(R_MUTE, 32'hFFFF_FF5A, 4'h1, resp);
++    rd(R_MUTE, value);
++    if (value !== 32'h0000_005A) fail($sformatf("BEAM_MUTE reads %08h after writing 5A with WSTRB 1", value));
++    axi_write(12'h03C, 32'hFFFF_FFFF, 4'hF, resp);
++    if (resp !== 2'b10) fail($sformatf("write to 03C answered %0d, expected SLVERR", resp));
++    axi_read(12'h03C, value, resp);
++    if (value !== 32'h0 || resp !== 2'b10) fail($sformatf("read of 03C returned %08h with response %0d", value, resp));
++    rd(R_MUTE, value);
++    if (value !== 32'h0000_005A) fail($sformatf("BEAM_MUTE reads %08h after a write to 03C", value));
++
++    $display("mute: read and write of BEAM_MUTE together");
++    seen = same_edge;
++    for (int k = 0; k < 10; k++) begin
++      int offset;
++      offset = (k % 5) - 2;
++      fork
++        begin
++          if (offset > 0) repeat (offset) @(posedge axi_clk);
++          mute_write(8'($urandom()));
++        end
++        begin
++          if (offset < 0) repeat (-offset) @(posedge axi_clk);
++          rd(R_MUTE, value);
++        end
++      join
++    end
++    if (same_edge == seen) fail("no BEAM_MUTE read was taken at the edge of a write to it");
++
++    $display("mute: reference case saturate, beams 0 and 6 muted across a core reset");
++    mute_write(8'h41);
++    case_masks = '{8'hFF, 8'h00, 8'h48};
++    run_case("saturate");
++    case_masks.delete();
++    mute_mask = 8'h48;
++    $display("mute: %0d saturated outputs muted so far, SAT_COUNT %0d", mute_sat_masked, cnt[C_SAT]);
++
++    $display("mute: sustained traffic on wild and conditioned channels");
++    write_regs(16'h0000, 16'hFFFF, 0);
++    send_set(ms_n, four_groups, '{K_WILD, K_COND, K_WEAK, K_COND});
++    next_set(4);
++    queue_frame(60, four_groups, 1, 0, 2048);
++    send_vecs();
++    cycles(150);
++
++    // Outputs in steady traffic enter every other edge, at one phase to
++    // axi_clk, so every other write is timed into the burst after a stall,
++    // where outputs enter on consecutive edges.
++    $display("mute: all beams muted and released, prec_out_ready high at the switch");
++    out_ready_pct = 100;
++    for (int k = 0; k < 40; k++) begin
++      if (k >= 6 && mute_edge_old != 0 && mute_edge_new != 0) break;
++      mute_feed();
++      if (k % 2 == 0) begin
++        cycles($urandom_range(12, 24));
++        mute_write((mute_mask == 8'hFF) ? 8'h00 : 8'hFF);
++      end else begin
++        out_ready_pct = 0;
++        cycles($urandom_range(8, 20));
++        fork
++          mute_write((mute_mask == 8'hFF) ? 8'h00 : 8'hFF);
++          begin
++            cycles($urandom_range(0, 4));
++            out_ready_pct = 100;
++          end
++        join
++      end
++      cycles(8);
++    end
++    $display("mute: %0d outputs entered at A + 1 with the old mask, %0d at A + 2 with the new", mute_edge_old, mute_edge_new);
++    if (mute_edge_old == 0) fail("no output entered at A + 1 of a write with prec_out_ready high");
++    if (mute_edge_new == 0) fail("no output entered at A + 2 of a write with prec_out_ready high");
++
++    $display("mute: single beams under random back-pressure");
++    out_ready_pct = 60;
++    for (int k = 0; k < 16; k++) begin
++      mute_feed();
++      cycles($urandom_range(4, 40));
++      mute_write(8'h01 << (k % 8));
++    end
++
++    $display("mute: prec_out_ready low across the switch");
++    for (int k = 0; k < 4; k++) begin
++      mute_feed();
++      out_ready_pct = 100;
++      cycles($urandom_range(10, 20));
++      out_ready_pct = 0;
++      cycles(2);
++      waited = 0;
++      while (!prec_out_valid_s && waited < 200) begin
++        @(posedge core_clk);
++        waited++;
++      end
++      mute_write(~mute_mask);
++      cycles($urandom_range(2, 8));
++      out_ready_pct = 100;
++    end
++    cycles(20);
++    $display("mute: %0d outputs waited across a switch with the old mask", mute_held);
++    if (mute_held == 0) fail("no output waited in the output register across a switch");
++
++    $display("mute: two writes at the minimum spacing");
++    for (int k = 0; k < 4; k++) begin
++      mute_feed();
++      out_ready_pct = (k < 2) ? 100 : 70;
++      cycles($urandom_range(10, 30));
++      mute_pair(pairs[2 * k], pairs[2 * k + 1]);
++    end
++    if (mute_pairs_tight == 0) fail("no two writes were accepted 6 core_clk edges apart");
++
++    $display("mute: random masks under random back-pressure");
++    out_ready_pct = 80;
++    for (int k = 0; k < 12; k++) begin
++      mute_feed();
++      cycles($urandom_range(4, 60));
++      mute_write(8'($urandom()));
++    end
++    out_ready_pct = 100;
++
++    $display("mute: AXI reset in traffic with every beam muted");
++    mute_feed();
++    mute_write(8'hFF);
++    cycles($urandom_range(20, 60));
++    phase_delay();
++    axi_rst_n = 1'b0;
++    #(2.0 * period_ns * $urandom_range(4, 8));
++    axi_rst_n = 1'b1;
++    mute_mask = 8'h00;
++    axi_read(R_MUTE, value, resp);
++    if (value !== 32'h0 || resp !== 2'b00) fail($sformatf("BEAM_MUTE reads %08h after the AXI reset", value));
++    check_registers("AXI reset");
++    mute_feed();
++    cycles(100);
++    drain();
++    $display("mute: %0d outputs unmuted after the AXI reset window, %0d in the window, %0d of them unmuted", mute_after_reset, mute_window, mute_either);
++    if (mute_after_reset == 0) fail("no output showed the cleared mask after the AXI reset");
++
++    $display("mute: counters");
++    check_counters("mute");
++    check_status("mute");
++    rd(R_SAT, value);
++    $display("mute: SAT_COUNT %0d, %0d outputs transferred with sat, %0d saturated outputs muted", value, cnt[C_SAT], mute_sat_masked);
++    if (cnt[C_SAT] == 0) fail("no output was transferred with sat set");
++    if (mute_sat_masked == 0) fail("no saturated output was muted");
++    $display("FIGURE mute_switch_edges %0d", mute_switch_edges);
++    if (mute_switch_edges != 3) fail($sformatf("first output with the new mask left %0d edges after the write, expected 3", mute_switch_edges));
++    report_figures(0);
++  endtask

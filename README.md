@@ -20,6 +20,8 @@ reset). A second clean build of the same commit, side by side, gave the same
 bytes at every flow stage and in every view, and its sign-off run passed
 too. signoff/pending is empty. runs/release.rst records both builds with the
 hash of every stage, and runs/timing.rst gives the timing at every corner.
+Later commits change only documents and run records, and add the first ECO's
+patch in eco/, which the build does not use yet.
 
 Release 1.0 (commit 77379e2) passed in its own build, which was rebuilt from
 the ECO stage after a fix and signed off again after its views were
@@ -107,12 +109,16 @@ Closed:
   results (`make stage-hashes`).
 
 Open and known weaknesses:
-- The first ECO, a per-beam output mute (register BEAM_MUTE at 0x038), has
-  its plan review in doc/design_review.rst (ECO1 to ECO8). Its patch, tests,
-  ECO script, sign-off level prec_slice_mute and release 1.1 are not done.
-  Finding ECO1 changes the requested switch-over rule under back-pressure
-  (an output already waiting keeps its data), which the specification's owner
-  has to accept.
+- The first ECO, a per-beam output mute (register BEAM_MUTE at 0x038), is
+  in progress. Its plan review is in doc/design_review.rst (ECO1 to ECO8), its
+  interface text in eco/beam_mute.rst, and its RTL, model and testbench change
+  in eco/beam_mute.patch, checked by hand on copies of the frozen tree
+  (runs/beam_mute_patch.rst). make does not apply the patch yet. The ECO
+  script on the routed database, the sign-off level prec_slice_mute, the
+  checks of CI for it and release 1.1 are not done. The patched bench has 13
+  runs, one over sign-off's limit of 12. Finding ECO1 changes the requested
+  switch-over rule under back-pressure (an output already waiting keeps its
+  data), which the specification's owner has to accept.
 - The macros are abstract models (fakeram, fakeregfile) with a typical
   timing view only. Their timing and power, and so the drop and the slack of
   paths through them, are estimates.
@@ -166,4 +172,5 @@ elsewhere; every result is rebuilt from the committed files.
 | scripts/ | project checks: floorplan, Vt mix, four-state reset, scan shift, clock report, pin order, bus plan, bump points, layout picture, timing record |
 | views/ | hand-off views generated from the final database: LEF abstract, Liberty at SS, TT and FF, pin-order file |
 | signoff/ | sign-off configuration, locked limits and pending items |
+| eco/ | the first ECO's interface text and patch, not yet applied by make |
 | runs/ | run table and records |
