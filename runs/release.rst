@@ -65,7 +65,8 @@ and every project check passed in both: clock report, scan shift (8 chains,
 87.776 um on both edges), floorplan, Vt mix (0.2% SLVT placed, 1.4% in the
 final layout), bus plan and the four-state reset check (360 passed, 0
 failed). rebuilt passed in both against the committed views, without
-``make handoff-views``. The two runs wrote the same runs/signoff.csv. Then,
+``make handoff-views``, and the committed views equal build A's byte for
+byte. The two runs wrote the same runs/signoff.csv. Then,
 on build A::
 
    signoff run signoff/prec_slice.toml --release -j 6 --out build/signoff/release
