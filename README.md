@@ -25,9 +25,10 @@ patch in eco/, which the build does not use yet.
 
 Release 1.0 (commit 77379e2) passed in its own build, which was rebuilt from
 the ECO stage after a fix and signed off again after its views were
-committed. A clean build of its commit later failed:
-`SIGNOFF FAIL prec_slice (not signed off): 27 passed; failed: electrical,
-rebuilt`. Synthesis did not repeat, so the Liberty views of a fresh build
+committed. A clean build of 54568d7, which adds only documents to it, later
+ended `SIGNOFF FAIL prec_slice (not signed off): 27 passed; failed:
+electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults`
+(lock because that clone had no lock beside it). Synthesis did not repeat, so the Liberty views of a fresh build
 differed from the committed ones, and scan_en still had a distant driver on
 two cloned clock gates (0.374 ns of slew against 0.32). Release 1.0.1 is the
 first release that a clean build reproduces. It changes the flow only:
