@@ -17,6 +17,7 @@ help:
 
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/mute.mk
 
 # Function
 bench:
