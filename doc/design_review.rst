@@ -327,8 +327,8 @@ The first functional change after layout freeze adds the BEAM_MUTE register
 a muted beam at the output register. Its plan was reviewed before the patch was
 written, by a reviewer who had no part in it, against the interface
 specification and the frozen RTL. A is the core_clk edge that accepts the
-write, always an axi_clk edge. The patch, its tests and the ECO on the layout
-are not written yet, so the last column names the test that each case needs.
+write, always an axi_clk edge. The last column names the test that covers
+each case. ECO9 was found later, in the ECO's own timing report.
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +350,9 @@ are not written yet, so the last column names the test that each case needs.
        enters it at A + 2 or later follows the new mask. With prec_out_ready
        high this is the transfer edge A + 3. An output already waiting keeps
        its data and sat.
-     - ``test=mute``: back-pressure across the switch, mute and unmute, data
-       held while waiting, SAT_COUNT.
+     - ``test=mute``: back-pressure across the switch, a muted output held
+       across an unmute and an unmuted one held across a mute, outputs loaded
+       at A and transferred at A, SAT_COUNT.
    * - ECO2
      - A core-side copy loaded only on alternate core edges, from a phase
        toggle set by core reset release, switches at A + 3 or A + 4
@@ -392,17 +393,19 @@ are not written yet, so the last column names the test that each case needs.
        (prec_out_ready to prec_out_data, +15.2 ps at SS) and the fan-in of
        s_axi_rdata its worst hold path (+1.3 ps at FF).
      - medium
-     - The mask gates sit on the data side of the output register, not on
-       the pop enable, and the ECO repairs in func and shift.
+     - The mask gate sits after the output register (ECO9), not on the pop
+       enable, and the ECO repairs in func and shift.
      - Sign-off slack of the ECO level in both modes at every corner.
    * - ECO7
      - The 8 new AXI flops share one enable, so synthesis of the patched copy
-       gives them a new clock gate, and copying cones gives them no scan flop,
-       chain position or clock leaf.
+       could give them a new clock gate, and copying cones gives them no scan
+       flop, chain position or clock leaf.
      - medium
-     - The ECO script swaps them to scan flops, stitches them into chain 7,
-       hangs them and the gate on leaves of the existing tree, and lists each
-       added cell as an exception of the frozen check.
+     - Synthesis folds their enable and synchronous reset into the data input,
+       so no gate is added. The ECO script builds every new register as a scan
+       flop, hangs it on the clock and scan enable leaves of its nearest
+       unchanged register and stitches it into that register's chain (chain 7
+       for the AXI flops). The frozen check lists the removed cells.
      - ``make scan-shift`` and the clock report on the ECO layout; sign-off
        clocks and shift hold.
    * - ECO8
@@ -412,3 +415,15 @@ are not written yet, so the last column names the test that each case needs.
      - The ECO level has its own design file that names the patched copy and
        its bench, with the new netlist as files.synth.
      - A full sign-off run of signoff/prec_slice_mute.toml.
+   * - ECO9
+     - With the mask applied on the data side of the output register, the
+       beam field's lookup sits in series with the FIFO read mux. The first
+       routed ECO missed setup on every zeroed bit of prec_out_data, worst
+       -89.5 ps at SS.
+     - high
+     - Each FIFO entry looks up its own mute bit, a flop beside the output
+       register (muted_q) loads the head entry's bit at pop, and the clearing
+       gate sits after the register, on the output port's budget. The outputs
+       are the same at every edge.
+     - Sign-off slack of the ECO level; every bench run, ``test=mute``
+       included, on the patched RTL and on the ECO netlist.

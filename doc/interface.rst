@@ -4,7 +4,9 @@ prec_slice interface specification
 This specification gives everything that can be seen at the ports and
 registers of prec_slice, fully enough to verify the block from. Every input
 ends at a flop and every output comes from a flop, ready signals included, so
-no combinational path runs from port to port.
+no combinational path runs from port to port. From release 1.1 the sat, i and
+q fields of prec_out_data pass one gate of the beam mute after their flop,
+which is driven by a second flop of the same output register.
 
 Ports
 -----
@@ -231,6 +233,7 @@ address   name             type   reset        fields
 0x02C     SYM_DROPPED      RO     0            [15:0] beam-symbols dropped at a full buffer
 0x030     SAT_COUNT        RO     0            [15:0] outputs with sat set
 0x034     PIVOT_CLAMPS     RO     0            [15:0] pivots raised to the floor
+0x038     BEAM_MUTE        RW     0x00000000   [7:0] MUTE, bit b mutes beam b (release 1.1)
 0x040+4g  GROUP[g]         RW     0x00010000   [15:0] ALPHA_G, [16] ENABLE, g = 0..15
 ========  ===============  =====  ===========  ==============================================
 
@@ -249,6 +252,39 @@ factorized. The counters are 16 bits and stop at 0xFFFF. Core reset and CLEAR_CO
 clear them. A count that falls in the cycle where the clear takes effect is
 lost. CLEAR_COUNTERS acts once for each write with bit 0 set and WSTRB[0] set,
 within 4 core cycles of the write's acceptance.
+
+Beam mute
+---------
+
+BEAM_MUTE exists from release 1.1. While bit b of the mask in effect is 1,
+every output of beam b leaves with i = 0, q = 0 and sat = 0. valid, beam, sof
+and eof, the order of outputs, the rate and the latency are unchanged.
+SAT_COUNT counts only outputs that are transferred with sat set, so a muted
+output is not counted. Bits [7:0] are written when WSTRB[0] is set, and bits
+[31:8] read 0. 0x03C stays unmapped.
+
+Let A be the core_clk edge that accepts a BEAM_MUTE write, which is always an
+edge where axi_clk rises. The new mask applies to every output that enters
+the output register at core_clk edge A + 2 or later, and every output that
+entered before A + 2 leaves with the old mask. An output enters the output
+register at the edge after which it is first presented with prec_out_valid
+high. With prec_out_ready high, every output transferred at edge A + 3 or
+later therefore follows the new value, and every output transferred before
+A + 3 the old one.
+
+Under back-pressure, an output that already waits in the output register
+keeps the data and sat bit that it entered with, because data must not change
+while valid is high and ready is low. It leaves with the old mask even when it
+is transferred after A + 3. Each write takes effect at its own A + 2, also
+when writes follow each other at the slave's minimum spacing of 6 core_clk
+edges.
+
+axi_rst_n clears BEAM_MUTE at the edge where the AXI registers are reset, and
+the cleared mask applies to outputs that enter the output register 2 core_clk
+edges later, like a write. A write accepted between the fall of axi_rst_n and
+the fall of the AXI ready outputs is lost like any other transfer in that
+window, and acts on the outputs only until the register clears. core_rst_n
+leaves the register unchanged.
 
 Resets
 ------

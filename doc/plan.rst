@@ -285,6 +285,17 @@ when 8 FIFO entries are free and not promised to a vector in flight, so the
 lanes never stall and backpressure reaches the input through the stream
 buffers.
 
+From release 1.1 the output register carries the beam mute. The mask crosses
+from axi_clk to core_clk in u_out, where mute_core_q loads BEAM_MUTE on every
+core_clk edge. axi_clk is core_clk divided by 2 and its edges are core_clk
+edges, so the crossing is a single-cycle path of the divided clock's phase,
+timed like every AXI register path into the core, with no synchronizer. Each
+of the 32 FIFO entries looks up its own beam in the mask, and a flop beside
+the output register (muted_q) loads the head entry's bit at the same pop as the
+data. The gate that clears sat, i and q sits between the output register and
+the prec_out_data pins at the east edge, so the read mux keeps its released
+logic and no long path is added.
+
 Latency budget
 ~~~~~~~~~~~~~~
 
@@ -729,6 +740,43 @@ functional constraints can see it. Each pass routes only the nets of new or
 changed cells. Each pass fails when a setup, hold, slew or capacitance
 violation is left in its mode, and names every one. The shift pass ends the
 stage, so it judges the functional constraints as well.
+
+ECO flow
+~~~~~~~~
+
+Release 1.1 is release 1.0.1's routed database with the beam mute added by a
+functional ECO. The frozen RTL, model and testbench stay as released, and
+make still builds and signs off prec_slice from them. eco/beam_mute.patch is
+applied to a copy under build/mute/src, which the same synthesis script maps
+into build/mute/flow/lanes1.
+
+==========  ==========================  ===================================================
+stage       scripts                     result
+==========  ==========================  ===================================================
+mute-synth  synth.tcl                   prec_slice.v of the patched copy
+mute-patch  eco_patch.py                eco_edits.tcl: cells and connections to add
+mute-eco    eco_mute.tcl                8_1_mute.odb: patch placed and repaired
+            eco_mute_route.tcl          8_mute.odb: routed, filled and judged
+mute-gds    gds.py                      8_mute.gds
+==========  ==========================  ===================================================
+
+eco_patch.py matches the registers of the two netlists by name, and by next
+state where synthesis named them differently. It evaluates every net of the
+old netlist, the new one and the layout on 16,384 random patterns, with the
+registers, ports and macro pins as inputs, and takes an endpoint whose value
+differs as changed. It copies each changed cone from the new netlist down to
+nets whose value the layout already carries, or carries inverted, so that the
+patch reuses the released logic wherever it can.
+
+eco_mute.tcl adds the patch, removes the gates that nothing reads any more,
+and places each new cell at the mean of its neighbours. Every start cell is
+locked while the new cells are legalized with a site of space on each side.
+New registers become scan flops on the clock and scan enable leaves of their
+nearest unchanged register, and join the scan chain after it. Repair may
+change only new cells and nets, and a start cell that it resizes gets its own
+master back. The route script routes the touched nets again. When a start pin
+loses its access point it unroutes that net and runs the router again. It fails on any DRC marker
+and on any setup, hold, slew or capacitance violation in either mode.
 
 Repeatable build
 ~~~~~~~~~~~~~~~~

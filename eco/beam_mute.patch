@@ -2,6 +2,66 @@ Per-beam output mute (ECO 1): register BEAM_MUTE and the zeroing at the output r
 the reference model and the testbench run test=mute. Applied with patch -p1 to a copy of
 the frozen tree.
 
+diff --git a/model/prec_model.py b/model/prec_model.py
+index 7324d41..9cb568e 100644
+--- a/model/prec_model.py
++++ b/model/prec_model.py
+@@ -300,6 +300,18 @@ def unpack_output(word):
+     }
+ 
+ 
++# BEAM_MUTE at the output register
++def mute_output(word, mask):
++    fields = unpack_output(word)
++    if not (mask >> fields["beam"]) & 1:
++        return word
++    return pack_output(0, 0, fields["beam"], fields["sof"], fields["eof"], False)
++
++
++def mute_outputs(words, mask):
++    return [mute_output(word, mask) for word in words]
++
++
+ # channel set words
+ def pack_record(frame, group, rows):
+     words = [(frame & 0xFF) | ((group & 0xF) << 8)]
+@@ -779,6 +791,36 @@ def selftest():
+     check("disabled group gives zeros", model.counters["VEC_NOGROUP"] == 1)
+     check("symbol for a full buffer is dropped", model.counters["SYM_DROPPED"] == 1)
+ 
++    print("selftest: beam mute", flush=True)
++
++    # build four vectors of outputs with random fields
++    words = []
++    for vector in range(4):
++        for beam in reversed(range(POSITIONS)):
++            i = rng.randint(-16384, 16383)
++            q = rng.randint(-16384, 16383)
++            words.append(pack_output(i, q, beam, vector == 0, vector == 3, rng.random() < 0.5))
++
++    # mute beams 0, 2, 5 and 7
++    mask = 0xA5
++    muted = mute_outputs(words, mask)
++    muted_ok = True
++    kept_ok = True
++    for word, result in zip(words, muted):
++        before = unpack_output(word)
++        after = unpack_output(result)
++        if (mask >> before["beam"]) & 1:
++            zeroed = after["i"] == 0 and after["q"] == 0 and after["sat"] == 0
++            control = all(after[key] == before[key] for key in ("beam", "sof", "eof"))
++            muted_ok = muted_ok and zeroed and control
++        else:
++            kept_ok = kept_ok and result == word
++    check("muted beams leave with i, q and sat cleared", muted_ok)
++    check("unmuted beams leave unchanged", kept_ok)
++    check("mask 0x00 changes nothing and 0xFF clears every sat",
++          mute_outputs(words, 0x00) == words
++          and not any(unpack_output(word)["sat"] for word in mute_outputs(words, 0xFF)))
++
+     passed = sum(checks)
+     failed = len(checks) - passed
+     print(f"{passed} passed, {failed} failed", flush=True)
 diff --git a/rtl/axi_regs.sv b/rtl/axi_regs.sv
 index 5955788..1b7abd8 100644
 --- a/rtl/axi_regs.sv
@@ -75,7 +135,7 @@ index 5955788..1b7abd8 100644
        endcase
      end
 diff --git a/rtl/out_merge.sv b/rtl/out_merge.sv
-index efafaeb..4dede9e 100644
+index efafaeb..08697ef 100644
 --- a/rtl/out_merge.sv
 +++ b/rtl/out_merge.sv
 @@ -13,6 +13,8 @@ module out_merge #(
@@ -87,14 +147,15 @@ index efafaeb..4dede9e 100644
    output logic                 prec_out_valid,
    input  logic                 prec_out_ready,
    output logic [35:0]          prec_out_data
-@@ -72,6 +74,22 @@ module out_merge #(
+@@ -72,19 +74,44 @@ module out_merge #(
      end
    end
  
 +  // Beam mute
-+  logic [7:0]   mute_core_q;
-+  logic [35:0]  head;
-+  logic [35:0]  head_muted;
++  logic [7:0]        mute_core_q;
++  logic [DEPTH-1:0]  entry_muted;
++  logic [35:0]       data_q;
++  logic              muted_q;
 +
 +  // Sample the mask on every edge, with no reset and no synchronizer, because
 +  // axi_clk is a divided copy of core_clk and the path is timed in one cycle.
@@ -102,23 +163,37 @@ index efafaeb..4dede9e 100644
 +    mute_core_q <= beam_mute;
 +  end
 +
-+  assign head = mem[rd_ptr];
-+
-+  // Clear sat, i and q of a muted beam
-+  assign head_muted = mute_core_q[head[32:30]] ? {1'b0, head[34:30], 15'd0, 15'd0} : head;
++  // Look up the mute bit of every entry beside the read mux, so that the
++  // lookup does not sit in series with the read on the way to the output register.
++  always_comb begin
++    for (int n = 0; n < DEPTH; n++) begin
++      entry_muted[n] = mute_core_q[mem[n][32:30]];
++    end
++  end
 +
    // Output register
    always_ff @(posedge clk) begin
      if (rst_port) begin
-@@ -79,7 +97,7 @@ module out_merge #(
-       prec_out_data <= '0;
+       prec_out_valid <= 1'b0;
+-      prec_out_data <= '0;
++      data_q <= '0;
++      muted_q <= 1'b0;
      end else if (pop) begin
        prec_out_valid <= 1'b1;
 -      prec_out_data <= mem[rd_ptr];
-+      prec_out_data <= head_muted;
++      data_q <= mem[rd_ptr];
++      muted_q <= entry_muted[rd_ptr];
      end else if (prec_out_ready) begin
        prec_out_valid <= 1'b0;
      end
+   end
+ 
++  // Clear sat, i and q of a muted beam after the output register
++  assign prec_out_data = muted_q ? {1'b0, data_q[34:30], 30'd0} : data_q;
++
+   // Check one lane write a cycle, each against a reservation
+   always_ff @(posedge clk) begin
+     if (!rst) begin
 diff --git a/rtl/prec_slice.sv b/rtl/prec_slice.sv
 index 0e56c7f..faebd1a 100644
 --- a/rtl/prec_slice.sv
@@ -148,68 +223,8 @@ index 0e56c7f..faebd1a 100644
      .frame_count    (frame_count),
      .set_state_a    (set_state_a),
      .set_state_b    (set_state_b),
-diff --git a/model/prec_model.py b/model/prec_model.py
-index 7324d41..9cb568e 100644
---- a/model/prec_model.py
-+++ b/model/prec_model.py
-@@ -300,6 +300,18 @@ def unpack_output(word):
-     }
- 
- 
-+# BEAM_MUTE at the output register
-+def mute_output(word, mask):
-+    fields = unpack_output(word)
-+    if not (mask >> fields["beam"]) & 1:
-+        return word
-+    return pack_output(0, 0, fields["beam"], fields["sof"], fields["eof"], False)
-+
-+
-+def mute_outputs(words, mask):
-+    return [mute_output(word, mask) for word in words]
-+
-+
- # channel set words
- def pack_record(frame, group, rows):
-     words = [(frame & 0xFF) | ((group & 0xF) << 8)]
-@@ -779,6 +791,36 @@ def selftest():
-     check("disabled group gives zeros", model.counters["VEC_NOGROUP"] == 1)
-     check("symbol for a full buffer is dropped", model.counters["SYM_DROPPED"] == 1)
- 
-+    print("selftest: beam mute", flush=True)
-+
-+    # build four vectors of outputs with random fields
-+    words = []
-+    for vector in range(4):
-+        for beam in reversed(range(POSITIONS)):
-+            i = rng.randint(-16384, 16383)
-+            q = rng.randint(-16384, 16383)
-+            words.append(pack_output(i, q, beam, vector == 0, vector == 3, rng.random() < 0.5))
-+
-+    # mute beams 0, 2, 5 and 7
-+    mask = 0xA5
-+    muted = mute_outputs(words, mask)
-+    muted_ok = True
-+    kept_ok = True
-+    for word, result in zip(words, muted):
-+        before = unpack_output(word)
-+        after = unpack_output(result)
-+        if (mask >> before["beam"]) & 1:
-+            zeroed = after["i"] == 0 and after["q"] == 0 and after["sat"] == 0
-+            control = all(after[key] == before[key] for key in ("beam", "sof", "eof"))
-+            muted_ok = muted_ok and zeroed and control
-+        else:
-+            kept_ok = kept_ok and result == word
-+    check("muted beams leave with i, q and sat cleared", muted_ok)
-+    check("unmuted beams leave unchanged", kept_ok)
-+    check("mask 0x00 changes nothing and 0xFF clears every sat",
-+          mute_outputs(words, 0x00) == words
-+          and not any(unpack_output(word)["sat"] for word in mute_outputs(words, 0xFF)))
-+
-     passed = sum(checks)
-     failed = len(checks) - passed
-     print(f"{passed} passed, {failed} failed", flush=True)
 diff --git a/tb/prec_slice_tb.sv b/tb/prec_slice_tb.sv
-index 50ec512..20c21b2 100644
+index 50ec512..652b26b 100644
 --- a/tb/prec_slice_tb.sv
 +++ b/tb/prec_slice_tb.sv
 @@ -21,6 +21,7 @@ module prec_slice_tb;
@@ -234,7 +249,33 @@ index 50ec512..20c21b2 100644
      sym_in_valid_s = sym_in_valid;
      sym_in_data_s = sym_in_data;
      prec_out_ready_s = prec_out_ready;
-@@ -323,6 +329,7 @@ module prec_slice_tb;
+@@ -181,12 +187,14 @@ module prec_slice_tb;
+ 
+   // Run control
+   string   test_name = "workload";
++  string   scenario = "workload";
+   int      seed = 1;
+   real     period_ns = 1.0;
+   int      lanes = 1;
+   longint  cycle = 0;
+   int      errors = 0;
+   longint  watchdog_cycles = 200000;
++  longint  watchdog_start = 0;
+   bit      trace = 0;
+ 
+   function automatic void fail(input string msg);
+@@ -211,8 +219,8 @@ module prec_slice_tb;
+   // Watchdog
+   always @(posedge core_clk) begin
+     cycle <= cycle + 1;
+-    if (cycle == watchdog_cycles) begin
+-      fail($sformatf("watchdog expired in test %s", test_name));
++    if (cycle == watchdog_start + watchdog_cycles) begin
++      fail($sformatf("watchdog expired in test %s", scenario));
+       $display("BENCH FAIL");
+       $finish;
+     end
+@@ -323,6 +331,7 @@ module prec_slice_tb;
    // registers
    logic [15:0] rm_alpha = '0;
    logic [16:0] rm_group [16];
@@ -242,7 +283,7 @@ index 50ec512..20c21b2 100644
  
    // alignment
    logic [39:0] al_q [8][$];
-@@ -370,6 +377,121 @@ module prec_slice_tb;
+@@ -370,6 +379,188 @@ module prec_slice_tb;
    int          chan_transfers = 0;
    int          vec_info [int];
  
@@ -260,17 +301,35 @@ index 50ec512..20c21b2 100644
 +    bit         write;
 +  } mute_change_t;
 +
++  // A write taken after axi_rst_n falls gets no response and may act on the
++  // outputs only until the register clears, so it is kept apart.
++  typedef struct {
++    longint     accept;
++    logic [7:0] mask;
++    int         reset;
++  } mute_lost_t;
++
 +  mute_change_t mute_changes [$];
++  mute_lost_t   mute_lost [$];
 +  longint       mute_accepts [$];
 +  int           mute_edge_old = 0;
 +  int           mute_edge_new = 0;
++  int           mute_edge_same = 0;
++  int           mute_transfer_same = 0;
 +  int           mute_held = 0;
++  int           mute_held_muted = 0;
++  int           mute_held_unmuted = 0;
 +  int           mute_window = 0;
 +  int           mute_either = 0;
-+  bit           mute_cleared = 0;
++  int           mute_lost_acted = 0;
++  int           mute_stage = 0;
++  int           mute_stage_reset = -1;
 +  int           mute_after_reset = 0;
 +  int           mute_sat_masked = 0;
 +  int           mute_switch_edges = -1;
++  longint       mute_last_transfer = -1;
++  logic [35:0]  mute_last_expected;
++  logic [35:0]  mute_last_word;
 +
 +  function automatic logic [35:0] muted(input logic [35:0] word, input logic [7:0] mask);
 +    if (mask[word[32:30]]) return {1'b0, word[34:30], 30'h0};
@@ -279,6 +338,11 @@ index 50ec512..20c21b2 100644
 +
 +  function automatic void mute_write_seen(input longint accept, input logic [7:0] mask);
 +    mute_change_t change;
++
++    // The output monitor may have run first at this edge and not known the
++    // write, so count an output that left here with the old mask now.
++    if (mute_last_transfer == accept && muted(mute_last_expected, mask) !== mute_last_word) mute_transfer_same++;
++
 +    change.accept = accept;
 +    change.early = accept + 2;
 +    change.from = accept + 2;
@@ -290,13 +354,21 @@ index 50ec512..20c21b2 100644
 +  // record an AXI reset, which clears the register by its 5th edge
 +  function automatic void mute_reset_seen(input longint first_edge);
 +    mute_change_t change;
-+    mute_cleared = 0;
 +    change.accept = first_edge;
 +    change.early = first_edge + 2;
 +    change.from = first_edge + 10;
 +    change.mask = '0;
 +    change.write = 0;
 +    mute_changes.push_back(change);
++  endfunction
++
++  // record a write taken in the window of the last AXI reset
++  function automatic void mute_lost_seen(input longint accept, input logic [7:0] mask);
++    mute_lost_t lost;
++    lost.accept = accept;
++    lost.mask = mask;
++    lost.reset = mute_changes.size() - 1;
++    mute_lost.push_back(lost);
 +  endfunction
 +
 +  // describe the mask in effect at an entry edge, for failure messages
@@ -322,6 +394,10 @@ index 50ec512..20c21b2 100644
 +    bit ok;
 +    bit window;
 +    bit cleared;
++    bit lost;
++    int stages;
++    int lowest;
++    int highest;
 +
 +    k = -1;
 +    foreach (mute_changes[n]) if (mute_changes[n].from <= entry) k = n;
@@ -330,18 +406,41 @@ index 50ec512..20c21b2 100644
 +    wanted = muted(expected, mask);
 +    ok = (word === wanted);
 +
-+    // allow either mask inside an AXI reset's window, but only one switch
++    // Inside an AXI reset's window, allow the old mask, then the mask of a write
++    // lost to the reset once it can act, then the cleared mask, in that order.
 +    window = (k + 1 < mute_changes.size() && !mute_changes[k + 1].write && mute_changes[k + 1].early <= entry);
-+    cleared = window && (word === muted(expected, mute_changes[k + 1].mask)) && !ok;
-+    if (cleared) ok = 1;
++    lowest = ok ? 0 : -1;
++    highest = ok ? 0 : -1;
++    lost = 0;
++    stages = 0;
++    if (window) begin
++      foreach (mute_lost[n]) if (mute_lost[n].reset == k + 1) begin
++        stages++;
++        if (mute_lost[n].accept + 2 <= entry && word === muted(expected, mute_lost[n].mask)) begin
++          if (lowest < 0) lowest = stages;
++          highest = stages;
++          lost = 1;
++        end
++      end
++    end
++    cleared = window && (word === muted(expected, mute_changes[k + 1].mask));
++    if (cleared) begin
++      if (lowest < 0) lowest = stages + 1;
++      highest = stages + 1;
++    end
++    if (lowest >= 0) ok = 1;
 +    if (!ok || !tally) return ok;
 +    if (window) begin
 +      mute_window++;
-+      if (cleared) begin
-+        mute_either++;
-+        mute_cleared = 1;
-+      end else if (mute_cleared && muted(expected, mute_changes[k + 1].mask) !== wanted)
-+        fail($sformatf("output entering at edge %0d has the mask from before the AXI reset after one with the cleared mask", entry));
++      if (mute_stage_reset != k + 1) begin
++        mute_stage_reset = k + 1;
++        mute_stage = 0;
++      end
++      if (highest < mute_stage)
++        fail($sformatf("output entering at edge %0d has a mask that the AXI reset had already replaced", entry));
++      if (lowest > mute_stage) mute_stage = lowest;
++      if (word !== wanted && cleared) mute_either++;
++      else if (word !== wanted && lost) mute_lost_acted++;
 +    end
 +
 +    // count outputs that tell the old mask from the new one
@@ -355,16 +454,25 @@ index 50ec512..20c21b2 100644
 +    end
 +    if (k + 1 < mute_changes.size() && mute_changes[k + 1].write && muted(expected, mute_changes[k + 1].mask) !== wanted) begin
 +      if (entry == mute_changes[k + 1].accept + 1 && transfer == entry + 1) mute_edge_old++;
-+      if (transfer >= mute_changes[k + 1].accept + 3) mute_held++;
++      if (entry == mute_changes[k + 1].accept) mute_edge_same++;
++      if (transfer == mute_changes[k + 1].accept) mute_transfer_same++;
++      if (transfer >= mute_changes[k + 1].accept + 3) begin
++        mute_held++;
++        if (mask[word[32:30]]) mute_held_muted++;
++        else mute_held_unmuted++;
++      end
 +    end
 +    if (expected[35] && !word[35]) mute_sat_masked++;
++    mute_last_transfer = transfer;
++    mute_last_expected = expected;
++    mute_last_word = word;
 +    return 1;
 +  endfunction
 +
    function automatic bit in_window(input int frame);
      return (frame == ms_n) || (frame == ((ms_n + 1) & 255));
    endfunction
-@@ -511,10 +633,11 @@ module prec_slice_tb;
+@@ -511,10 +702,11 @@ module prec_slice_tb;
      ch_words.delete();
    endfunction
  
@@ -377,7 +485,7 @@ index 50ec512..20c21b2 100644
      b = int'(word[32:30]);
      if (exp_q[b].size() == 0) begin
        if (!in_reset) fail($sformatf("unexpected output %09h on beam %0d", word, b));
-@@ -522,10 +645,10 @@ module prec_slice_tb;
+@@ -522,10 +714,10 @@ module prec_slice_tb;
      end
      expected = exp_q[b].pop_front();
      vid = exp_v[b].pop_front();
@@ -392,7 +500,23 @@ index 50ec512..20c21b2 100644
      if (word[35]) count(C_SAT);
      out_total++;
      if (out_first < 0) out_first = cycle;
-@@ -604,7 +727,7 @@ module prec_slice_tb;
+@@ -571,6 +763,7 @@ module prec_slice_tb;
+   bit          core_low [4] = '{0, 0, 0, 0};
+   bit          core_was_low = 1;
+   int          core_resets = 0;
++  longint      core_release_edge = -1;
+   bit          prev_out_valid = 0;
+   bit          prev_out_ready = 0;
+   logic [35:0] prev_out_data = '0;
+@@ -590,6 +783,7 @@ module prec_slice_tb;
+ 
+     // apply the reset to the model at the first edge after it
+     if (core_rst_n && core_was_low) begin
++      core_release_edge = cycle;
+       sb_core_reset();
+       core_resets++;
+     end
+@@ -604,7 +798,7 @@ module prec_slice_tb;
        chan_transfers++;
        sb_chan(chan_in_last_s, chan_in_data_s);
      end
@@ -401,7 +525,15 @@ index 50ec512..20c21b2 100644
  
      // output held while stalled
      if (prev_out_valid && !prev_out_ready && prev_core_high && !in_reset) begin
-@@ -648,11 +771,12 @@ module prec_slice_tb;
+@@ -640,6 +834,7 @@ module prec_slice_tb;
+   logic [1:0]  prev_rresp;
+   logic [31:0] prev_rdata;
+   int          same_edge = 0;
++  longint      axi_edge_parity = 0;
+   int          clear_cmds = 0;
+   longint      last_write_cycle = 0;
+   longint      last_read_cycle = 0;
+@@ -648,11 +843,12 @@ module prec_slice_tb;
    function automatic bit mapped(input logic [11:0] addr);
      logic [11:0] a;
      a = {addr[11:2], 2'b00};
@@ -415,15 +547,29 @@ index 50ec512..20c21b2 100644
      for (int g = 0; g < 16; g++) rm_group[g] = 17'h10000;
    endfunction
  
-@@ -689,6 +813,7 @@ module prec_slice_tb;
+@@ -677,6 +873,7 @@ module prec_slice_tb;
+                cycle, s_axi_awvalid_s, s_axi_awready_s, s_axi_awaddr_s, s_axi_wvalid_s, s_axi_wready_s, s_axi_wdata_s, s_axi_wstrb_s,
+                s_axi_bvalid_s, s_axi_bready_s, s_axi_bresp_s, s_axi_arvalid_s, s_axi_arready_s, s_axi_araddr_s,
+                s_axi_rvalid_s, s_axi_rready_s, s_axi_rresp_s, s_axi_rdata_s);
++    axi_edge_parity = cycle % 2;
+     held = axi_low[0] && axi_low[1] && axi_low[2] && axi_low[3];
+     if (held && (s_axi_awready_s || s_axi_wready_s || s_axi_bvalid_s || s_axi_arready_s || s_axi_rvalid_s))
+       fail($sformatf("AXI handshake output high in reset: aw %0d w %0d b %0d ar %0d r %0d",
+@@ -689,6 +886,13 @@ module prec_slice_tb;
        prev_b = 0;
        prev_r = 0;
      end
 +    if (in_reset && !axi_was_low) mute_reset_seen(cycle);
++
++    // note a BEAM_MUTE write taken while axi_rst_n is low
++    if (in_reset && s_axi_awvalid_s && s_axi_awready_s && s_axi_wvalid_s && s_axi_wready_s &&
++        {s_axi_awaddr_s[11:2], 2'b00} == R_MUTE && s_axi_wstrb_s[0]) begin
++      mute_lost_seen(cycle, s_axi_wdata_s[7:0]);
++    end
      axi_was_low = in_reset;
  
      if (!in_reset) begin
-@@ -731,6 +856,7 @@ module prec_slice_tb;
+@@ -731,6 +935,7 @@ module prec_slice_tb;
          if (raddr == R_ID) exp_rdata = 32'h50524543;
          else if (raddr == R_CONFIG) exp_rcheck = 0;
          else if (raddr == R_ALPHA) exp_rdata = {16'h0, rm_alpha};
@@ -431,7 +577,7 @@ index 50ec512..20c21b2 100644
          else if (raddr >= R_GROUP && raddr <= 12'h07C) exp_rdata = {15'h0, rm_group[raddr[5:2]]};
          else if (mapped(raddr) && raddr != R_CMD) exp_rcheck = 0;
          if (w_acc && waddr == raddr) same_edge++;
-@@ -742,6 +868,12 @@ module prec_slice_tb;
+@@ -742,6 +947,12 @@ module prec_slice_tb;
          if (waddr == R_ALPHA) begin
            value = strobe({16'h0, rm_alpha}, s_axi_wdata_s, s_axi_wstrb_s);
            rm_alpha = value[15:0];
@@ -444,7 +590,7 @@ index 50ec512..20c21b2 100644
          end else if (waddr >= R_GROUP && waddr <= 12'h07C) begin
            value = strobe({15'h0, rm_group[waddr[5:2]]}, s_axi_wdata_s, s_axi_wstrb_s);
            rm_group[waddr[5:2]] = value[16:0];
-@@ -986,6 +1118,7 @@ module prec_slice_tb;
+@@ -986,6 +1197,7 @@ module prec_slice_tb;
    task automatic check_registers(input string where);
      logic [31:0] value;
      rd(R_ALPHA, value);
@@ -452,16 +598,71 @@ index 50ec512..20c21b2 100644
      for (int g = 0; g < 16; g++) rd(R_GROUP + 12'(4 * g), value);
    endtask
  
-@@ -1375,6 +1508,7 @@ module prec_slice_tb;
+@@ -1355,14 +1567,8 @@ module prec_slice_tb;
+ 
+   `include "tb_tests.svh"
+ 
+-  initial begin
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
+-    trace = $test$plusargs("trace");
+-    void'($urandom(seed));
+-    reg_reset();
+-    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+-    case (test_name)
++  task automatic run_scenario(input string name);
++    case (name)
+       "workload":     test_workload();
+       "latency":      test_latency();
+       "rtn":          test_rtn();
+@@ -1375,8 +1581,44 @@ module prec_slice_tb;
        "resets":       test_resets();
        "reset_min":    test_reset_min();
        "cross":        test_cross();
+-      default: fail($sformatf("unknown test %s", test_name));
 +      "mute":         test_mute();
-       default: fail($sformatf("unknown test %s", test_name));
++      default: fail($sformatf("unknown test %s", name));
      endcase
++  endtask
++
++  // A run may name several tests, separated by commas, which run one after
++  // the other. Each brings the slice up again and has its own watchdog.
++  initial begin
++    string names [$];
++    int start;
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("seed=%d", seed));
++    trace = $test$plusargs("trace");
++    void'($urandom(seed));
++    reg_reset();
++    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
++
++    // split the list of tests
++    start = 0;
++    for (int c = 0; c <= test_name.len(); c++) begin
++      if (c == test_name.len() || test_name[c] == ",") begin
++        names.push_back(test_name.substr(start, c - 1));
++        start = c + 1;
++      end
++    end
++
++    foreach (names[n]) begin
++      scenario = names[n];
++      if (n > 0) begin
++        $display("test %s after %s, at cycle %0d", scenario, names[n - 1], cycle);
++        out_ready_pct = 100;
++        axi_ready_pct = 100;
++        sym_idle_pct = 0;
++        phase_delay();
++      end
++      watchdog_start = cycle;
++      run_scenario(scenario);
++    end
      finish_run();
+   end
+ 
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index fd81960..71806ab 100644
+index fd81960..adb7dbc 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -499,7 +499,7 @@
@@ -549,7 +750,7 @@ index fd81960..71806ab 100644
          else matched++;
        end
      end
-@@ -1167,3 +1192,230 @@
+@@ -1167,3 +1192,353 @@
      foreach (cases[k]) run_case(cases[k]);
      report_figures(1);
    endtask
@@ -611,6 +812,139 @@ index fd81960..71806ab 100644
 +    $display("mute: writes %02h and %02h accepted %0d core_clk edges apart", first, second, spacing);
 +    if (spacing < 6) fail($sformatf("two writes accepted %0d core_clk edges apart, minimum 6", spacing));
 +    if (spacing == 6) mute_pairs_tight++;
++  endtask
++
++  // Outputs in steady traffic enter every other edge, at one phase to
++  // axi_clk, so every other write is timed into the burst after a stall,
++  // where outputs enter on consecutive edges.
++  task automatic mute_switch(input string where);
++    int edge_old;
++    int edge_new;
++    int edge_same;
++    int transfer_same;
++    edge_old = mute_edge_old;
++    edge_new = mute_edge_new;
++    edge_same = mute_edge_same;
++    transfer_same = mute_transfer_same;
++    out_ready_pct = 100;
++    for (int k = 0; k < 40; k++) begin
++      if (k >= 6 && mute_edge_old != edge_old && mute_edge_new != edge_new &&
++          mute_edge_same != edge_same && mute_transfer_same != transfer_same) break;
++      mute_feed();
++      if (k % 2 == 0) begin
++        cycles($urandom_range(12, 24));
++        mute_write((mute_mask == 8'hFF) ? 8'h00 : 8'hFF);
++      end else begin
++        out_ready_pct = 0;
++        cycles($urandom_range(8, 20));
++        fork
++          mute_write((mute_mask == 8'hFF) ? 8'h00 : 8'hFF);
++          begin
++            cycles($urandom_range(0, 4));
++            out_ready_pct = 100;
++          end
++        join
++      end
++      cycles(8);
++    end
++    edge_old = mute_edge_old - edge_old;
++    edge_new = mute_edge_new - edge_new;
++    edge_same = mute_edge_same - edge_same;
++    transfer_same = mute_transfer_same - transfer_same;
++    $display("mute: %s, %0d outputs entered at A + 1 with the old mask, %0d at A + 2 with the new", where, edge_old, edge_new);
++    $display("mute: %s, %0d outputs entered and %0d left at A with the old mask", where, edge_same, transfer_same);
++    if (edge_old == 0) fail($sformatf("%s: no output entered at A + 1 of a write with prec_out_ready high", where));
++    if (edge_new == 0) fail($sformatf("%s: no output entered at A + 2 of a write with prec_out_ready high", where));
++    if (edge_same == 0) fail($sformatf("%s: no output of a switched beam entered at the edge that took the write", where));
++    if (transfer_same == 0) fail($sformatf("%s: no output of a switched beam left at the edge that took the write", where));
++  endtask
++
++  // Release the core reset at an axi_clk edge or between two, with a mask set,
++  // then bring up a new set and frame.
++  task automatic mute_core_reset(input bit at_axi_edge, input logic [7:0] mask);
++    logic [31:0] value;
++    string phase;
++    mute_feed();
++    mute_write(mask);
++    cycles($urandom_range(20, 60));
++
++    // pulse the reset from a point 0.3 cycles after the chosen edge
++    @(posedge axi_clk);
++    if (!at_axi_edge) @(posedge core_clk);
++    #(0.3 * period_ns);
++    core_rst_n = 1'b0;
++    chan_q.delete();
++    sym_q.delete();
++    sym_gap_q.delete();
++    #(9.0 * period_ns);
++    core_rst_n = 1'b1;
++    cycles(10);
++    phase = ((core_release_edge - axi_edge_parity) % 2 == 0) ? "at an axi_clk edge" : "between axi_clk edges";
++    $display("mute: core reset released at edge %0d, %s", core_release_edge, phase);
++    if (((core_release_edge - axi_edge_parity) % 2 == 0) != at_axi_edge)
++      fail($sformatf("core reset released at edge %0d, not at the chosen phase", core_release_edge));
++
++    // check the mask kept, then start a set and a frame
++    rd(R_MUTE, value);
++    if (value !== {24'h0, mask}) fail($sformatf("BEAM_MUTE reads %08h after a core reset, expected %02h", value, mask));
++    send_flush();
++    send_set(ms_n, four_groups, '{K_WILD, K_COND, K_WEAK, K_COND});
++    next_set(4);
++    queue_frame(60, four_groups, 1, 0, 2048);
++    send_vecs();
++    cycles(150);
++  endtask
++
++  // Offer a BEAM_MUTE write so that the slave would take it at axi_clk edge E
++  // offset, counting E1 as the first edge that sees axi_rst_n low. The request
++  // is dropped before the reset ends, so a write that is not taken is lost.
++  task automatic mute_reset_write(input int offset, input logic [7:0] old_mask, input logic [7:0] mask);
++    int position;
++    int taken;
++    logic [31:0] value;
++    mute_feed();
++    mute_write(old_mask);
++    cycles($urandom_range(20, 40));
++    @(posedge axi_clk);
++    taken = -99;
++    fork
++      begin
++        repeat (2) @(posedge axi_clk);
++        #(0.3 * period_ns);
++        axi_rst_n = 1'b0;
++        #(16.0 * period_ns);
++        axi_rst_n = 1'b1;
++      end
++      begin
++        // raise both write channels two edges before the aimed edge
++        position = -2;
++        repeat (offset) begin
++          @(posedge axi_clk);
++          position++;
++        end
++        tb_s_axi_awvalid <= 1'b1;
++        tb_s_axi_awaddr <= R_MUTE;
++        tb_s_axi_wvalid <= 1'b1;
++        tb_s_axi_wdata <= {24'h0, mask};
++        tb_s_axi_wstrb <= 4'hF;
++        while (taken < -2 && position < 6) begin
++          @(posedge axi_clk);
++          position++;
++          if (s_axi_awvalid_s && s_axi_awready_s) taken = position;
++        end
++        tb_s_axi_awvalid <= 1'b0;
++        tb_s_axi_wvalid <= 1'b0;
++      end
++    join
++    mute_mask = 8'h00;
++    if (taken < -2) $display("mute: write of %02h aimed at E%0d of an AXI reset, not taken", mask, offset);
++    else $display("mute: write of %02h aimed at E%0d of an AXI reset, taken at E%0d", mask, offset, taken);
++    if (offset <= 4 && taken != offset) fail($sformatf("write aimed at E%0d of an AXI reset taken at E%0d", offset, taken));
++    if (offset > 4 && taken >= -2) fail($sformatf("write taken at E%0d of an AXI reset, after the ready outputs fall", taken));
++    rd(R_MUTE, value);
++    if (value !== 32'h0) fail($sformatf("BEAM_MUTE reads %08h after an AXI reset with a write at E%0d", value, offset));
++    check_registers("AXI reset");
++    cycles(20);
 +  endtask
 +
 +  task automatic test_mute();
@@ -677,33 +1011,14 @@ index fd81960..71806ab 100644
 +    send_vecs();
 +    cycles(150);
 +
-+    // Outputs in steady traffic enter every other edge, at one phase to
-+    // axi_clk, so every other write is timed into the burst after a stall,
-+    // where outputs enter on consecutive edges.
 +    $display("mute: all beams muted and released, prec_out_ready high at the switch");
-+    out_ready_pct = 100;
-+    for (int k = 0; k < 40; k++) begin
-+      if (k >= 6 && mute_edge_old != 0 && mute_edge_new != 0) break;
-+      mute_feed();
-+      if (k % 2 == 0) begin
-+        cycles($urandom_range(12, 24));
-+        mute_write((mute_mask == 8'hFF) ? 8'h00 : 8'hFF);
-+      end else begin
-+        out_ready_pct = 0;
-+        cycles($urandom_range(8, 20));
-+        fork
-+          mute_write((mute_mask == 8'hFF) ? 8'h00 : 8'hFF);
-+          begin
-+            cycles($urandom_range(0, 4));
-+            out_ready_pct = 100;
-+          end
-+        join
-+      end
-+      cycles(8);
-+    end
-+    $display("mute: %0d outputs entered at A + 1 with the old mask, %0d at A + 2 with the new", mute_edge_old, mute_edge_new);
-+    if (mute_edge_old == 0) fail("no output entered at A + 1 of a write with prec_out_ready high");
-+    if (mute_edge_new == 0) fail("no output entered at A + 2 of a write with prec_out_ready high");
++    mute_switch("first switch");
++
++    $display("mute: switch-over after core resets of either phase");
++    mute_core_reset(1, 8'hA5);
++    mute_switch("core reset at an axi_clk edge");
++    mute_core_reset(0, 8'h5A);
++    mute_switch("core reset between axi_clk edges");
 +
 +    $display("mute: single beams under random back-pressure");
 +    out_ready_pct = 60;
@@ -730,8 +1045,10 @@ index fd81960..71806ab 100644
 +      out_ready_pct = 100;
 +    end
 +    cycles(20);
-+    $display("mute: %0d outputs waited across a switch with the old mask", mute_held);
-+    if (mute_held == 0) fail("no output waited in the output register across a switch");
++    $display("mute: %0d outputs waited across a switch with the old mask, %0d of them muted and %0d unmuted",
++             mute_held, mute_held_muted, mute_held_unmuted);
++    if (mute_held_muted == 0) fail("no muted output waited in the output register across an unmute");
++    if (mute_held_unmuted == 0) fail("no unmuted output waited in the output register across a mute");
 +
 +    $display("mute: two writes at the minimum spacing");
 +    for (int k = 0; k < 4; k++) begin
@@ -768,6 +1085,13 @@ index fd81960..71806ab 100644
 +    drain();
 +    $display("mute: %0d outputs unmuted after the AXI reset window, %0d in the window, %0d of them unmuted", mute_after_reset, mute_window, mute_either);
 +    if (mute_after_reset == 0) fail("no output showed the cleared mask after the AXI reset");
++
++    $display("mute: writes near axi_rst_n in traffic");
++    for (int offset = 0; offset <= 5; offset++) mute_reset_write(offset, 8'h3C, 8'hC3);
++    drain();
++    $display("mute: %0d writes taken in AXI reset windows, %0d outputs with their mask, %0d in the windows",
++             mute_lost.size(), mute_lost_acted, mute_window);
++    if (mute_lost.size() != 4) fail($sformatf("%0d writes taken in AXI reset windows, expected 4", mute_lost.size()));
 +
 +    $display("mute: counters");
 +    check_counters("mute");

@@ -72,9 +72,17 @@ Implementation
   loads beam_mute on every core_clk edge (no reset: it follows the AXI register
   one edge later; it is a single-cycle path timed like every other AXI register
   path into the core, with no synchronizer, multicycle path or phase enable).
-  At the output register's load (pop), an entry whose beam field [32:30] has
-  its mute_core_q bit set is loaded as {1'b0 (sat), eof, sof, beam, 15'd0,
-  15'd0}; otherwise it is loaded unchanged. The pop enable and the valid logic
-  are not changed.
+  Each FIFO entry n has its own lookup entry_muted[n] = mute_core_q[mem[n][32:30]],
+  and the output register gains one flop, muted_q, loaded at pop with
+  entry_muted[rd_ptr] beside the data. The data register (data_q) loads the
+  entry unchanged, and prec_out_data is data_q with sat, i and q cleared while
+  muted_q is set. The pop enable and the valid logic are not changed.
+- Why after the register: the first ECO run put the zeroing on the data side
+  of the output register, after the FIFO read. The lookup of the beam field then
+  sat in series with the read mux, and the routed ECO missed setup on every
+  zeroed bit of prec_out_data (worst -89.5 ps at SS). With the lookup done per
+  entry and the gate placed after the register, the register's data input keeps
+  the released logic, and the gate uses part of the output port's budget, which
+  had at least 141 ps of setup slack in the release's hand-off timing.
 - Timeline: write accepted at A; mute_q new after A; mute_core_q new after
   A + 1; an output loaded at A + 2 or later is masked with the new value.

@@ -112,4 +112,5 @@ FLOW_RESULTS := prec_slice.v 2_floorplan.odb 3_scan.odb 4_place.odb 5_1_cts.odb 
 .PHONY: stage-hashes
 stage-hashes:
 	@cd $(FLOW_STAGE_DIR) && sha256sum $(FLOW_RESULTS)
+	@cd $(MUTE_STAGE_DIR) && sha256sum prec_slice.v eco_edits.tcl 8_1_mute.odb 8_mute.odb 8_mute.def 8_mute.v 8_mute.gds
 	@cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES))

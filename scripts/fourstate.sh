@@ -3,12 +3,13 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-out=build/fourstate
+design=${FOURSTATE_DESIGN:-design.json}
+out=${FOURSTATE_OUT:-build/fourstate}
 mkdir -p "$out"
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-echo "compiling the RTL and the four-state bench with Icarus"
+echo "compiling the RTL of $design and the four-state bench with Icarus"
 iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb \
   tests/fourstate/reset_x_tb.sv sim/*.sv $sources "$cells"
 

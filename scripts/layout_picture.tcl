@@ -19,13 +19,31 @@ proc box_text {box} {
     [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }
 
-# Collect macros, station cells and the other cells
+# Read the cells to mark, when PICTURE_MARK names a list of them
+set marked [dict create]
+if {[info exists ::env(PICTURE_MARK)]} {
+  set file [open $::env(PICTURE_MARK)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne ""} {
+      dict set marked [string trim $line] 1
+    }
+  }
+  close $file
+}
+
+# Collect macros, station cells, marked cells and the other cells
 set macros {}
 set stations {}
 set cells {}
+set marks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  if {[dict exists $marked [string map {\\ ""} [$inst getName]]]} {
+    set box [$inst getBBox]
+    lappend marks [format "(%.3f, %.3f, %.3f, %.3f)" [expr {[$box xMin] / $dbu - 0.4}] [expr {[$box yMin] / $dbu - 0.4}] \
+      [expr {[$box xMax] / $dbu + 0.4}] [expr {[$box yMax] / $dbu + 0.4}]]
+  }
   if {[$master isBlock]} {
     lappend macros [box_text [$inst getBBox]]
   } elseif {[$inst getPlacementStatus] eq "FIRM"} {
@@ -64,7 +82,7 @@ foreach bterm [$block getBTerms] {
 set die [box_text [$block getDieArea]]
 set corridor_box [format "(%.3f, 0.0, %.3f, %.3f)" [lindex $corridor 0] [lindex $corridor 1] \
   [expr {[[$block getDieArea] yMax] / $dbu}]]
-puts "layout_picture: [llength $macros] macros, [llength $stations] station cells, [llength $cells] cells"
+puts "layout_picture: [llength $macros] macros, [llength $stations] station cells, [llength $cells] cells, [llength $marks] marked"
 
 # Draw through KLayout
 set script [file rootname $png].py
@@ -72,7 +90,7 @@ set file [open $script w]
 puts $file "import pya"
 puts $file "die = $die"
 puts $file "corridor = $corridor_box"
-foreach {var items} [list macros $macros stations $stations cells $cells pins $pins m8 [dict get $straps M8] m9 [dict get $straps M9]] {
+foreach {var items} [list macros $macros stations $stations cells $cells marks $marks pins $pins m8 [dict get $straps M8] m9 [dict get $straps M9]] {
   puts $file "$var = \[[join $items ", "]\]"
 }
 puts $file [string map [list @PNG@ $png] {
@@ -93,6 +111,7 @@ draw(m9, 0xc09030, 0xb08830, 1, "M9 straps")
 draw(macros, 0xb0b0b0, 0xffffff, 0, "macros")
 draw(stations, 0xff5030, 0xff5030, 0, "return-link stations")
 draw([corridor], 0x40ff40, 0x40ff40, 1, "corridor")
+draw(marks, 0xff40ff, 0xff40ff, 0, "marked cells")
 draw(pins, 0xffff40, 0xffff40, 0, "pins")
 draw([die], 0xffffff, 0xffffff, 1, "die")
 

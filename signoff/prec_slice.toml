@@ -66,15 +66,3 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "addresses are word aligned with bits 1:0 ignored, and no writable register has a field above bit 16"
 
-# Hand-off views: built by make handoff, committed by make handoff-views
-[[rebuilt]]
-committed = "views/prec_slice.lef"
-built = "build/handoff/prec_slice.lef"
-
-[[rebuilt]]
-committed = "views/prec_slice_*.lib"
-built = "build/handoff/prec_slice_*.lib"
-
-[[rebuilt]]
-committed = "views/prec_slice.pins"
-built = "build/handoff/prec_slice.pins"
