@@ -423,8 +423,9 @@ proc check_layers {bus nets layers} {
 
 # Check one port bus that a register closes at the unit's edge
 # Every input bit must reach flops or clock gates only, some of them in the unit, and every output bit must come
-# straight from one of the unit's flops through buffers and inverters.
-proc check_port_bus {bus patterns width unit layers} {
+# straight from one of the unit's flops through buffers and inverters. With gated set, an output bit may instead
+# come from one gate whose inputs all come straight from the unit's flops (the beam mute on precoded out).
+proc check_port_bus {bus patterns width unit layers {gated 0}} {
   global block
   puts "$bus"
   set bterms {}
@@ -456,6 +457,24 @@ proc check_port_bus {bus patterns width unit layers} {
       lappend at_pins {*}[loaded $direct]
     } else {
       lassign [driver [$bterm getNet]] kind inst parity path
+      if {$gated && $kind eq "logic"} {
+        set sources {}
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+          lassign [driver [$iterm getNet]] source_kind source
+          if {$source_kind ne "flop" || ![regexp $unit [plain [$source getName]]]} {
+            set sources {}
+            break
+          }
+          lappend sources $source
+        }
+        if {[llength $sources]} {
+          lappend registers {*}$sources
+          lappend at_pins {*}$sources
+          lappend nets {*}$path
+          continue
+        }
+      }
       if {$kind ne "flop" || ![regexp $unit [plain [$inst getName]]] || $parity} {
         lappend bad "$name is driven by $kind [expr {$inst eq "NULL" ? "" : [plain [$inst getName]]}]"
       } else {
@@ -691,7 +710,7 @@ if {[catch {
   check_port_bus "channel in" {chan_in_data chan_in_valid chan_in_last chan_in_ready} 67 {^(u_ingest\.|chan_in_ready\$)} $short_run_layers
 
   # Precoded out
-  check_port_bus "precoded out" {prec_out_data prec_out_valid prec_out_ready} 38 {^(u_out\.|prec_out_(data\[\d+\]|valid)\$)} $short_run_layers
+  check_port_bus "precoded out" {prec_out_data prec_out_valid prec_out_ready} 38 {^(u_out\.|prec_out_(data\[\d+\]|valid)\$)} $short_run_layers 1
 } message]} {
   puts $::errorInfo
   item 0 "check stopped: $message"
