@@ -53,20 +53,21 @@ early: place
 
 # Full rebuild to GDS, hand-off views, sign-off and the project's own checks of the final layout
 # SIGNOFF_ARGS passes options such as --record or --release to the sign-off run.
-# The released block and its ECO are signed off as two levels, prec_slice and prec_slice_mute.
+# The released block and its ECO are signed off as two levels, prec_slice and prec_slice_mute, side by side.
 signoff: gds final mute-gds
 	@$(MAKE) --no-print-directory handoff
 	@failed=0; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/prec_slice $(SIGNOFF_ARGS) || failed=1; \
-	for check in clock-report scan-shift pin-order flow-check final-vt-mix bus-plan fourstate; do \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/prec_slice $(SIGNOFF_ARGS) > $(BUILD)/signoff/prec_slice.log 2>&1 & frozen=$$!; \
+	signoff run $(MUTE_CFG) -j $(THREADS) --out $(BUILD)/signoff/prec_slice_mute $(SIGNOFF_ARGS) > $(BUILD)/signoff/prec_slice_mute.log 2>&1 & mute=$$!; \
+	for check in clock-report scan-shift pin-order flow-check final-vt-mix bus-plan fourstate $(MUTE_CHECKS); do \
 	  echo "make signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; failed=1; }; \
 	done; \
-	signoff run $(MUTE_CFG) -j $(THREADS) --out $(BUILD)/signoff/prec_slice_mute $(SIGNOFF_ARGS) || failed=1; \
-	for check in $(MUTE_CHECKS); do \
-	  echo "make signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; failed=1; }; \
-	done; \
+	wait $$frozen || failed=1; \
+	cat $(BUILD)/signoff/prec_slice.log; \
+	wait $$mute || failed=1; \
+	cat $(BUILD)/signoff/prec_slice_mute.log; \
 	exit $$failed
 
 # Checks run on every landing

@@ -12,6 +12,8 @@ gds = "build/mute/flow/lanes1/8_mute.gds"
 # ECO size
 # The synthesized copy has 52,204 cells against 51,414 for the frozen design, so the patch is estimated at
 # 790 cells, and the ECO may add at most twice that. 1,200 nets are 2% of the released layout's 59,986.
+# nets_rerouted also counts the new cells' own nets, one for each added cell, so the start nets that the ECO
+# routes again or removes are nets_rerouted - cells_added.
 [[goal]]
 figure = "cells_added"
 max = 1580
@@ -21,7 +23,8 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"
+figure = "start_nets_rerouted"
+value = "nets_rerouted - cells_added"
 max = 1200
 
 # Modes
