@@ -119,13 +119,18 @@ every SE pin, so you can treat it as an ordinary input. The scan flops are inver
 stage. The chains are cut by location, and a cut never falls inside a
 return-link station. The flow writes each chain's order beside the routed
 database (scan_chains.txt), and ``make scan-shift`` shifts a pattern through
-every chain of the final netlist.
+every chain of the final netlist. The ECO adds 17 scan flops, 8 in chain 7
+and 9 in chains 4 to 6, and ``make mute-scan-shift`` shifts the ECO netlist.
+
 Hand-off views
 --------------
 
-You integrate prec_slice from the views listed below. ``make handoff`` builds
-them from the final routed database (7_eco.odb, with 7_eco.gds beside it) into
-build/handoff in about six minutes. The abstract, the three timing models and
+You integrate prec_slice from the views listed below. From release 1.1 they
+come from the ECO database (build/mute/flow/lanes1/8_mute.odb, with
+8_mute.gds beside it), which carries the beam mute, and ``make handoff``
+builds them into build/handoff in about six minutes. In that block the sat, i
+and q bits of prec_out_data leave through one gate after the output register,
+which the timing models include. The abstract, the three timing models and
 the pin-order file are committed under views/, and ``make handoff-views``
 copies a fresh build there. Each committed view names its generator and its
 source database in its first line, and sign-off compares the committed views

@@ -1,9 +1,10 @@
 BEAM_MUTE interface
 ===================
 
-The first ECO adds this register to the interface specification of
-prec_slice. The text below is written as the specification will carry it once
-the ECO ships, and the last section says how the patch implements it.
+The first ECO adds this register to prec_slice from release 1.1. The
+interface specification carries it (section Beam mute). This note keeps the
+register's definition with the patch, and its last section says how the patch
+implements it.
 
 Register
 --------

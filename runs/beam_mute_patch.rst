@@ -6,8 +6,8 @@ change: the register BEAM_MUTE at 0x038 and the zeroing at the output
 register as eco/beam_mute.rst describes, the model's mute functions, and the
 testbench run ``test=mute``. The RTL and the run were written apart, the run
 from the interface text only. The patch was applied by hand to copies of the
-frozen tree at 02d1f17. make does not apply it yet, and nothing of it is in
-the layout.
+frozen tree at 02d1f17. make now applies it to a copy under build/mute/src
+(see Second version below).
 
 Checks run on the copies
 ------------------------
@@ -44,20 +44,62 @@ passed with seeds 1 to 60. With the frozen bench, the patched RTL fails
 ``test=axi`` on four checks at 0x038, which the frozen register map lists as
 unmapped.
 
+Second version of the patch
+---------------------------
+
+The ECO's first routed run missed setup on the zeroed bits (runs/eco_mute.rst,
+run 1), so the RTL hunk of out_merge now looks up the mute bit of every FIFO
+entry beside the read, loads the head entry's bit into muted_q at pop, and
+clears sat, i and q after the output register. The outputs are the same at
+every edge. Synthesis of the copy gives 52,204 cells, 790 more than the frozen
+RTL.
+
+The bench hunks were extended in a scratch copy by an author who did not write
+the RTL. The ECO level's bench fits sign-off's twelve runs by running the
+return-link scenario after the resets scenario in one run
+(``+test=resets,rtn +seed=10``): the bench now takes a comma-separated list,
+brings the slice up from both resets for each test, and restarts its watchdog
+for each. The mute run gained the review's cases: outputs loaded and
+transferred at A itself, the switch edge after core resets released at and
+between axi_clk edges, a muted output held across an unmute and an unmuted one
+held across a mute, and BEAM_MUTE writes aimed at each axi_clk edge of an AXI
+reset in traffic. ``signoff run signoff/prec_slice_mute.toml --only
+lock,design,bench,coverage,mutants`` passed in the development build folder:
+lines and branches 100%, mutants 27 of 30 (2 proved equivalent) and 20 of 20,
+the same three survivors as the frozen bench. The twelve runs take 1.4 s of
+simulation.
+
+Each faulty copy below was run through ``test=mute`` with seed 13:
+
+============================================================  ==========================================
+copy                                                          result
+============================================================  ==========================================
+frozen RTL                                                    fails on the register (reset value, SLVERR)
+mask one edge late                                            fails on an output that entered at A + 2
+core copy loaded every other edge, bad phase after reset      fails
+the same with the phase reversed                              fails only in the step with a core reset
+                                                              at an axi_clk edge, which the first
+                                                              version of the run passed
+register cleared one axi_clk edge late                        fails at E1 + 10
+register with no reset                                        fails
+sat not cleared on a muted beam                               fails
+mask applied at the transfer instead of the load              fails
+rtn made to hang inside ``resets,rtn``                        watchdog expired in test rtn
+``+test=resets,nosuch``                                       fails, unknown test nosuch
+============================================================  ==========================================
+
 Open
 ----
 
-- The patched bench has 13 runs, and sign-off takes at most 12. The ECO
-  level's run list has to merge or replace one.
-- Synthesis adds 524 cells, not the 16 flops and a few dozen gates that were
-  expected. Five flops are a copy of the FIFO read pointer, and most of the
-  rest is abc rebuilding the FIFO read path, which now feeds the mask select.
-  Three equivalent ways of writing the select gave 51,869 to 52,103 cells.
-  The path from the read pointer through the read mux and the mask select
-  into prec_out_data is longer than before and must be timed in the ECO.
-- The edge where an AXI reset clears the mask cannot be seen at the ports,
-  so the run accepts either mask for outputs entering 2 to 9 edges after the
-  first axi_clk edge with axi_rst_n low. A write in the reset window is not
-  tested, and rate and latency are not measured with a nonzero mask.
+- The return-link scenario of the ECO level's bench draws its stimulus from
+  seed 10's stream, not seed 3's as in the frozen bench.
+- The edge where an AXI reset clears the mask cannot be seen at the ports.
+  The run accepts the old mask, then a lost write's, then the cleared one, in
+  that order, and the cleared mask from E1 + 2, while the RTL clears it at
+  E1 + 10. Its check that writes aimed at E0 to E4 are taken rests on the
+  frozen AXI slave's timing. Rate and latency are not measured with a nonzero
+  mask.
+- Only one mutant of the mute logic was drawn (the register's write enable,
+  caught by test=axi). The faulty copies above stand in for the rest.
 - The reference model has no cycle timing, so a checker applies the mask to
   the outputs that the switch-over rule names.

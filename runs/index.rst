@@ -17,15 +17,25 @@ second sign-off      986be51  GDS, sign-off   met       0         -25.6     0   
 third sign-off       12d4591  ECO, sign-off   -15.0     -0.037    +4.4      0         0      50.9%                third_signoff.rst
 fourth sign-off      1362a08  ECO, sign-off   +5.4      0         +4.3      0         0      50.9%                fourth_signoff.rst
 release 1.0          77379e2  clean build     +15.2     0         +1.3      0         0      50.8%                release.rst (1.0's
-                                                                                                    record at e9f1f45)
+                                                                                                                  record at e9f1f45)
 1.0.1 development    3fa4cfa  detailed route  n/a       n/a       n/a       0         1      n/a                  release.rst
 1.0.1 development    02d1f17  clean pair,     +12.0     0         +4.1      0         0      50.9%                release.rst
                               sign-off
 release 1.0.1        d51a5f4  clean pair,     +12.0     0         +4.1      0         0      50.9%                release.rst
                               sign-off
+ECO 1 run 1          (work    ECO route       -89.5     -1.939    +7.6      n/a       320    n/a                  eco_mute.rst
+                     tree)
+ECO 1 run 2          (work    ECO route       -286.2    -1.076    +7.6      n/a       272    n/a                  eco_mute.rst
+                     tree)
+ECO 1 run 4          2e0e68f  ECO route,      +26.4     0         +7.6      n/a       0      51.2%                eco_mute.rst
+                              sign-off
+release 1.1          0431ae0  clean build,    +2.8      0         +4.4      0         0      51.2%                release.rst,
+                              both levels                                                                         eco_mute.rst
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
-The synthesis runs that found why builds differed: repeatable_build.rst.
+The synthesis runs that found why builds differed: repeatable_build.rst. The
+ECO runs' slack is the route script's own judgement on its extraction, without
+sign-off's derates; hold there is at the fast corner in func.
 
 Unit runs that decided the RTL (not part of the repository's flow):
 engine_rework.rst and lane_timing.rst. Constraint fix: early_sdc.rst.

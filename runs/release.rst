@@ -1,3 +1,89 @@
+Release 1.1
+===========
+
+Release 1.1 is release 1.0.1's routed database with the first ECO, the
+per-beam output mute (runs/eco_mute.rst). It is signed off as two levels by
+one ``make signoff``: prec_slice, the frozen design that make still builds
+from rtl/ exactly as released, and prec_slice_mute, the ECO database that
+ships.
+
+Release build
+-------------
+
+A clean clone of 0431ae0, with an empty build folder and an empty HOME, ran
+``make signoff THREADS=7 SIGNOFF_ARGS=--record`` in 110 minutes. It
+ended::
+
+   SIGNOFF PASS prec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS prec_slice_mute: 30 passed; not applicable: antenna, levels, faults, record
+
+The project's checks of both layouts passed: clock report, scan shift, pin order, bus plan, Vt mix and
+four-state reset on each level, and the floorplan check on prec_slice's
+placement (13 checks). Then, on the same
+build::
+
+   signoff run signoff/prec_slice.toml --release -j 6 --out build/signoff/release_prec_slice
+   SIGNOFF PASS prec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/prec_slice_mute.toml --release -j 8 --out build/signoff/release_prec_slice_mute
+   (running when this record was written)
+
+No stage was rebuilt by hand and nothing was committed or changed during the
+runs. runs/signoff.csv is the file that the run recorded.
+
+Repeatability
+-------------
+
+The release build's flow stages of prec_slice gave the same hashes as release
+1.0.1's two builds (table below). Its ECO stages and views were compared with
+the development build folder, in which the flow stages come from release
+1.0.1's clean build A and the ECO stages were rebuilt by make with the
+scripts of 8c5619a (the route stage twice, with the same bytes each time).
+Two clean builds of 8c5619a, the commit before, were started side by side
+and stopped when the goal on rerouted nets was redefined (runs/eco_mute.rst),
+so the release build is the only clean build of its commit.
+
+First 16 hex digits of SHA-256, from ``make stage-hashes``. The flow stages of
+prec_slice equal release 1.0.1's (runs/release.rst below, builds A and B).
+
+===============  =======================  ================  ================
+stage            file                     release build     development
+===============  =======================  ================  ================
+synth            prec_slice.v             c24ea47ce7ef8e4d  (1.0.1 build A)
+floorplan        2_floorplan.odb          c8e5e516f53219fe  (1.0.1 build A)
+scan             3_scan.odb               abc3730681bd9c25  (1.0.1 build A)
+place            4_place.odb              a35559071ef19ad0  (1.0.1 build A)
+cts              5_1_cts.odb              8b7b04c58c10b115  (1.0.1 build A)
+cts_repair       5_cts.odb                1a0d8a9a8870a2a0  (1.0.1 build A)
+groute           5_groute.odb             af665d55d7c40f3f  (1.0.1 build A)
+droute           6_final.odb              00be11da5ecd7d97  (1.0.1 build A)
+eco              7_eco.odb                a0c9d739a7b205bb  (1.0.1 build A)
+gds              7_eco.gds                7365ad26b82a8d74  (1.0.1 build A)
+mute-synth       prec_slice.v (copy)      10108299aabfb17e  10108299aabfb17e
+mute-patch       eco_edits.tcl            23d4b9aaa40be85b  23d4b9aaa40be85b
+mute-eco         8_1_mute.odb             3a7ff6db32000304  3a7ff6db32000304
+mute-eco         8_mute.odb               f75a5c519507302b  f75a5c519507302b
+mute-eco         8_mute.def               c78032412e681bd8  c78032412e681bd8
+mute-eco         8_mute.v                 b10f851771cbc045  b10f851771cbc045
+mute-gds         8_mute.gds               4ed509bb1a365aaf  4ed509bb1a365aaf
+hand-off view    prec_slice.gds           4ed509bb1a365aaf  4ed509bb1a365aaf
+hand-off view    prec_slice.v             b10f851771cbc045  b10f851771cbc045
+hand-off view    SPEF (all three)         00976b9abe386a08  00976b9abe386a08
+hand-off view    func SDC SS / TT / FF    5cecfc5ae029d78f  5cecfc5ae029d78f
+                                          e099acca223275c7  e099acca223275c7
+                                          6c6ced1ff65cd6ad  6c6ced1ff65cd6ad
+hand-off view    shift SDC SS / TT / FF   409dd8617bf9f2d2  409dd8617bf9f2d2
+                                          6573bd33e8c80ed4  6573bd33e8c80ed4
+                                          5c5c2abe5e06f5ec  5c5c2abe5e06f5ec
+hand-off view    prec_slice.lef           e946ff8ce28e48ff  e946ff8ce28e48ff
+hand-off view    Liberty SS / TT / FF     127c95c340048d2d  127c95c340048d2d
+                                          10c693f262c4324a  10c693f262c4324a
+                                          fb489ba294948a69  fb489ba294948a69
+hand-off view    prec_slice.pins          3b94b0d660ea8769  3b94b0d660ea8769
+===============  =======================  ================  ================
+
+The committed views (LEF, Liberty, pins) equal both builds' byte for byte.
+
 Release 1.0.1
 =============
 

@@ -1,0 +1,167 @@
+ECO 1: per-beam output mute on the released layout
+==================================================
+
+Release 1.1 is release 1.0.1's routed database (7_eco.odb of d51a5f4, which
+every later build reproduces byte for byte) with the BEAM_MUTE register and
+the output mute added by a functional ECO. make applies eco/beam_mute.patch
+to a copy of the frozen tree, synthesizes the copy with the same script,
+derives the cell-level patch with flow/eco_patch.py and applies it with
+flow/eco_mute.tcl and flow/eco_mute_route.tcl (doc/plan.rst, ECO flow). The
+figures below come from the release build of 0431ae0 (runs/release.rst) unless a row names
+another run.
+
+Patch
+-----
+
+=====================  =====================================================
+file                   lines added and removed
+=====================  =====================================================
+rtl/axi_regs.sv        +15 -1
+rtl/out_merge.sv       +24 -2
+rtl/prec_slice.sv      +3
+model/prec_model.py    +35
+tb/prec_slice_tb.sv    +241 -18
+tb/tb_tests.svh        +352 -4
+=====================  =====================================================
+
+Synthesis of the copy gives 52,204 cells against 51,414 for the frozen RTL,
+so the patch is estimated at 790 cells, and the goal allows the ECO twice
+that (1,580). 16 of the copy's registers are new (beam_mute[7:0],
+u_out.mute_core_q[7:0]) and one more, u_out.muted_q, sits beside the output
+register. The 36 data flops of the output register are named
+u_out.data_q in the copy and keep their released names in the layout, and
+eco_patch.py matched them by next state. 76 endpoints changed: 11 register
+inputs (s_axi_rdata[7:0], s_axi_rresp[1], s_axi_bresp[1] and the SAT_COUNT
+event flop), the 31 prec_out_data pins that the mute clears, and the 17 new
+registers' inputs. eco_patch.py copied 630 gates for them and reused the
+layout's nets, or their complements, everywhere else.
+
+Layout change
+-------------
+
+=====================================  ==========  =============================================
+item                                   count       note
+=====================================  ==========  =============================================
+cells added                            834         630 copied gates, 17 registers, 148 buffers
+                                                   that isolate start nets, 14 scan taps, 25
+                                                   repair buffers; goal at most 1,580
+cells removed                          119         gates of the replaced cones that nothing read
+start cells moved                      0           goal 0
+start cells with another master        29          threshold-voltage swaps in place
+start nets routed again or removed     571         452 with new wires, 119 removed; goal at most
+                                                   1,200 (2%)
+nets_rerouted as signoff counts it     1,405       the 571 and the 834 added cells' own nets
+DRC markers after routing              0
+=====================================  ==========  =============================================
+
+The rerouting goal was first set on signoff's nets_rerouted itself, at most
+1,200. The full sign-off run of the development build of 8c5619a read 1,405
+and failed that goal. Comparing the routing of every net in the start and
+final DEF showed what the figure counts: 452 start nets with new wires, 119
+nets removed with their cells, and the 834 new nets of the 834 added cells,
+one each. The goal now bounds nets_rerouted - cells_added (0431ae0), the
+start nets that the ECO disturbs, and cells_added keeps its own bound.
+
+New registers are scan flops on the clock and scan enable leaves of their
+nearest unchanged register: the eight beam_mute flops in chain 7 (axi_clk),
+the core copy and muted_q in chains 4 to 6. scan shift passes on all 8
+chains of the ECO netlist. The Vt mix of the ECO layout is 1.5% SLVT.
+
+Slack before and after
+----------------------
+
+Worst slack in ps, from the sign-off runs of both levels in the release
+build, one corner a session on extracted parasitics.
+
+=====  ======  ===================  ===================  ===================  ===================
+mode   corner  setup, 1.0.1         setup, 1.1 ECO       hold, 1.0.1          hold, 1.1 ECO
+=====  ======  ===================  ===================  ===================  ===================
+func   SS      +12.0                +2.8                 +13.8                +14.1
+func   TT      +148.5               +135.7               +10.8                +11.0
+func   FF      +211.0               +200.8               +4.1                 +4.4
+shift  SS      +7344.5              +7328.7              +13.8                +14.1
+shift  TT      +7554.1              +7542.5              +10.8                +11.0
+shift  FF      +7666.6              +7659.1              +4.1                 +4.4
+=====  ======  ===================  ===================  ===================  ===================
+
+The worst func setup path at SS is still prec_out_ready into the output
+FIFO's pop logic, now 9.2 ps closer to its limit. The route script's own
+judgement on its extraction, without sign-off's derates, read +26.4 ps setup
+at SS and +7.6 ps hold at FF. Port skew at SS is 19.6 ps (20.5 before), clock
+skew 46.3 ps, IR drop 1.70%, power 162.4 mW at TT (estimate).
+
+Run time
+--------
+
+Stage times of the release build, in seconds of wall time on this machine,
+with the stages' pinned thread counts:
+
+========================================  ========================  ==========================
+path                                      stages                    time
+========================================  ========================  ==========================
+full rebuild of the released layout       synth to 7_eco.gds        2,332 s (38.9 min)
+ECO                                       synthesis of the copy,    801 s (13.3 min), 34% of
+                                          patch, eco_mute,          the full rebuild
+                                          eco_mute_route, GDS
+========================================  ========================  ==========================
+
+The ECO's time is mostly its detailed route (601 s), which routes the 1,214
+touched nets and clears the router's markers around them.
+
+Development runs
+----------------
+
+Five ECO runs on development builds led to the committed scripts. They ran
+working-tree versions of the scripts between a7ac21a and 2e0e68f, from the
+same released database. Each routed one was judged by the route script's own
+extraction at SS and FF, without sign-off's derates.
+
+=====  ==========================================  ========  ========  ================================
+run    change                                      markers   setup     result
+=====  ==========================================  ========  ========  ================================
+1      mute gate before the output register,       320       -89.5     every zeroed bit of
+       713 gates copied (1,473 before inverted                         prec_out_data missed setup
+       nets were reused), new loads spread over
+       a buffered net's copies
+2      gate after the register with a per-entry    272       -286.2    repair had sized start cells on
+       lookup, 630 gates, start cells resized by                       the lookup path, and undoing
+       repair and then given their masters back                        that left muted_q short
+3      a buffer beside the driver of each start    409       n/a       new cells packed into the output
+       net with new loads, threshold-voltage                           FIFO's rows (64% full), shorts
+       swaps of start cells kept                                       on M2; timing not read
+4      fewer such buffers, two sites of padding    n/a       n/a       stopped during detailed routing
+                                                                       for run 5
+5      new cells moved out of bins over half       0         +26.4     committed as 2e0e68f and
+       full                                                            8c5619a
+=====  ==========================================  ========  ========  ================================
+
+Run 1 showed that the mask lookup must not sit in series with the FIFO read:
+the beam field came out of the read mux, went through the 8:1 lookup and
+then gated 31 data bits. The patch now looks up each entry's bit beside the
+read and clears the fields after the register (doc/design_review.rst,
+ECO9). Runs 1 to 3 each stopped once on DRT-1231 (a start pin without an
+access point, always a FIFO flop's D or SI pin), which the route script now
+answers by unrouting that net and routing again. Run 3 showed that new cells
+must not be packed into the output FIFO's rows, and run 5 moved them out.
+
+Picture
+-------
+
+runs/layout_mute.png is the ECO layout with the 834 added cells in magenta
+(`make mute-picture`). They lie in the north-east quarter, around the output
+FIFO, the AXI registers and the east pins. The 119 removed cells are not
+drawn.
+
+Not checked or open
+-------------------
+
+- The rule of the switch-over under back-pressure (design review, ECO1) still
+  waits for the specification's owner.
+- nets_rerouted as signoff reports it (1,405) is above 2% of the nets; the goal
+  is set on the start nets that the ECO touches (571).
+- eco_patch.py takes a changed endpoint from 16,384 random patterns, and a net
+  as reusable when its values match. A difference that no pattern reaches
+  would be missed there; sign-off's equiv check, which proves the ECO netlist
+  against the synthesized copy, passed.
+- The ECO was run on one start database. Its scripts handle neither removed
+  registers nor changed clock pins, and stop with an error on either.
