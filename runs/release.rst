@@ -26,7 +26,7 @@ build::
    SIGNOFF PASS prec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    signoff run signoff/prec_slice_mute.toml --release -j 8 --out build/signoff/release_prec_slice_mute
-   (running when this record was written)
+   SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, levels, faults
 
 No stage was rebuilt by hand and nothing was committed or changed during the
 runs. runs/signoff.csv is the file that the run recorded.

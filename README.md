@@ -10,7 +10,7 @@ crosses it. A chip carries four slices.
 
 ![layout: macros grey, cells blue, return-link stations orange in the green corridor, M8 and M9 supply straps](runs/layout.png)
 
-**Release 1.1, signed off by make signoff at both levels.** Release 1.1 is release 1.0.1's routed block with
+**Release 1.1, signed off at both levels.** Release 1.1 is release 1.0.1's routed block with
 the first ECO, a per-beam output mute (register BEAM_MUTE at 0x038, doc/interface.rst,
 Beam mute). It is signed off as two levels: prec_slice, the frozen design that
 make still builds from rtl/ exactly as released, and prec_slice_mute, the same
@@ -22,7 +22,7 @@ HOME empty) and judged by the installed `signoff` command:
 | level | verdict of make signoff | verdict with --release |
 |---|---|---|
 | prec_slice | `SIGNOFF PASS prec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | `SIGNOFF PASS prec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
-| prec_slice_mute | `SIGNOFF PASS prec_slice_mute: 30 passed; not applicable: antenna, levels, faults, record` | started on the same build; its verdict follows in the next commit |
+| prec_slice_mute | `SIGNOFF PASS prec_slice_mute: 30 passed; not applicable: antenna, levels, faults, record` | `SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, levels, faults` |
 
 The project's own checks of both layouts passed in the same run (clock
 report, scan shift, pin order, bus plan, Vt mix and four-state reset on each,
