@@ -147,6 +147,9 @@ must not be packed into the output FIFO's rows, and run 5 moved them out.
 Picture
 -------
 
+.. image:: layout_mute.png
+   :alt: ECO layout, added cells in magenta
+
 runs/layout_mute.png is the ECO layout with the 834 added cells in magenta
 (`make mute-picture`). They lie in the north-east quarter, around the output
 FIFO, the AXI registers and the east pins. The 119 removed cells are not
@@ -155,8 +158,6 @@ drawn.
 Not checked or open
 -------------------
 
-- The rule of the switch-over under back-pressure (design review, ECO1) still
-  waits for the specification's owner.
 - nets_rerouted as signoff reports it (1,405) is above 2% of the nets; the goal
   is set on the start nets that the ECO touches (571).
 - eco_patch.py takes a changed endpoint from 16,384 random patterns, and a net

@@ -7,6 +7,26 @@ one ``make signoff``: prec_slice, the frozen design that make still builds
 from rtl/ exactly as released, and prec_slice_mute, the ECO database that
 ships.
 
+What changed
+------------
+
+- BEAM_MUTE (0x038, bits [7:0], one bit a beam) mutes beams. Every output of
+  a muted beam leaves with i, q and sat cleared, and SAT_COUNT does not count
+  it. A write accepted at core_clk edge A applies to outputs that enter the
+  output register at A + 2 or later, which is the transfer at A + 3 with
+  prec_out_ready high. An output already waiting under back-pressure keeps
+  the data it entered with, so prec_out_data holds still while
+  prec_out_valid is high. This rule is the specification's
+  (doc/interface.rst, Beam mute, and doc/design_review.rst, ECO1).
+- The gate that clears sat, i and q sits after the output register, fed by
+  the data flops and one new flop (muted_q) that loads each entry's mute bit
+  beside the read. prec_out_data is therefore one gate away from its flops on
+  31 bits (doc/design_review.rst, ECO9, and doc/bus_plan.rst).
+- The RTL, model and testbench changes are eco/beam_mute.patch, which make
+  applies to a copy under build/mute/src. runs/eco_mute.rst gives the ECO's
+  cell counts, rerouted nets and run time against their goals.
+- The hand-off views in views/ are built from the ECO database.
+
 Release build
 -------------
 
@@ -29,7 +49,9 @@ build::
    SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, levels, faults
 
 No stage was rebuilt by hand and nothing was committed or changed during the
-runs. runs/signoff.csv is the file that the run recorded.
+runs. runs/signoff.csv is the file that the run recorded, and signoff/pending
+was empty. CI (.ci/run, ``make test``, with the ECO level's lock, design and
+bench) passed on a clean clone of 8c5619a in 16 minutes.
 
 Repeatability
 -------------
