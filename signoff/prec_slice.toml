@@ -66,3 +66,36 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "addresses are word aligned with bits 1:0 ignored, and no writable register has a field above bit 16"
 
+# Faults in the project's own checks
+# needs names the built files that make reads on its way to a check. A copy of a build over 3 GB then still finds
+# every flow stage up to date, and make runs the check alone.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/broken_scan_chain.py --netlist build/flow/lanes1/7_eco.v --chains build/flow/lanes1/spare_chains.txt"
+command = "make scan-shift"
+says = "scan_shift: FAIL, 1 of 8 chains broken"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v"]
+
+[[fault]]
+name = "return_pins_swapped"
+build = "FAULT_IN=build/flow/lanes1/7_eco.odb FAULT_OUT=build/flow/lanes1/7_eco.odb openroad -exit -no_init tests/faults/swapped_return_pins.tcl"
+command = "make pin-order"
+says = "pin_order: FAIL, rtn_in[11] is out of bit order"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb"]
+
+[[fault]]
+name = "ingest_buffer_no_reset"
+patch = "tests/faults/ingest_buffer_no_reset.patch"
+command = "make fourstate"
+says = "FAIL chan_in_ready is unknown"
+
+# The shift pass of the ECO stage, run as make runs it after the functional pass
+[[fault]]
+name = "eco_shift_weak_driver"
+build = "FAULT_IN=build/flow/lanes1/7_1_eco.odb FAULT_OUT=build/flow/lanes1/7_1_eco.odb openroad -exit -no_init tests/eco_fault/weaken_driver.tcl"
+command = "LANES=1 STAGE_DIR=build/flow/lanes1 LIBERTY_DIR=build/flow/liberty FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc ECO_NAME=7_eco ECO_HOLD=endpoint ECO_SPEF=build/flow/lanes1/7_1_eco.spef ECO_IN=build/flow/lanes1/7_1_eco.odb ECO_OUT=build/flow/lanes1/7_eco.odb ECO_SDC=constraints/shift.sdc openroad -exit -no_init -threads 4 flow/eco.tcl"
+says = "7_eco: FAIL"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/7_1_eco.odb", "build/flow/lanes1/7_1_eco.spef"]
