@@ -279,12 +279,36 @@ is transferred after A + 3. Each write takes effect at its own A + 2, also
 when writes follow each other at the slave's minimum spacing of 6 core_clk
 edges.
 
-axi_rst_n clears BEAM_MUTE at the edge where the AXI registers are reset, and
-the cleared mask applies to outputs that enter the output register 2 core_clk
-edges later, like a write. A write accepted between the fall of axi_rst_n and
-the fall of the AXI ready outputs is lost like any other transfer in that
-window, and acts on the outputs only until the register clears. core_rst_n
-leaves the register unchanged.
+Let E1 be the first axi_clk edge at which axi_rst_n is low, and count
+core_clk edges from it. Through the reset synchronizer, BEAM_MUTE is cleared
+at axi_clk edge E5, which is core_clk edge E1 + 8, so the cleared mask applies
+to every output that enters the output register at core_clk edge E1 + 10 or
+later, like a write accepted at E1 + 8. Outputs that enter before E1 + 10
+follow the writes before the reset.
+
+A write accepted at axi_clk edges E1 to E4, before the AXI ready outputs fall,
+still reaches the register, so its mask applies from its own A + 2 up to
+E1 + 9. core_rst_n leaves the register and the mask in effect unchanged.
+
+Saturation flag
+---------------
+
+STATUS[16] SAT_SEEN exists on prec_slice_satseen only. It is a sticky flag,
+set by every output that SAT_COUNT counts, which is an output transferred with
+sat set after the beam mute. An output transferred at edge T sets SAT_SEEN at
+T + 1, the edge where SAT_COUNT counts it, so a read accepted at T + 1 still
+returns the old value.
+
+A CLEAR_COUNTERS write accepted at edge A clears SAT_SEEN at A + 2 together
+with the counters. An output transferred at A + 1 or earlier leaves it clear
+after the clear, and one transferred at A + 2 or later sets it.
+
+core_rst_n clears SAT_SEEN at the edge where it clears the counters, which is
+the edge after the one where prec_out_valid falls. An output transferred at
+the edge where prec_out_valid falls is neither counted nor seen. axi_rst_n
+leaves SAT_SEEN unchanged, and writes to STATUS are ignored. From the first
+core reset on, SAT_SEEN is 1 exactly while SAT_COUNT is not 0, also once
+SAT_COUNT stops at 0xFFFF.
 
 Resets
 ------

@@ -2,11 +2,10 @@ Per-beam output mute (ECO 1): register BEAM_MUTE and the zeroing at the output r
 the reference model and the testbench run test=mute. Applied with patch -p1 to a copy of
 the frozen tree.
 
-diff --git a/model/prec_model.py b/model/prec_model.py
-index 7324d41..9cb568e 100644
+diff -ruN a/model/prec_model.py b/model/prec_model.py
 --- a/model/prec_model.py
 +++ b/model/prec_model.py
-@@ -300,6 +300,18 @@ def unpack_output(word):
+@@ -300,6 +300,18 @@
      }
  
  
@@ -25,7 +24,7 @@ index 7324d41..9cb568e 100644
  # channel set words
  def pack_record(frame, group, rows):
      words = [(frame & 0xFF) | ((group & 0xF) << 8)]
-@@ -779,6 +791,36 @@ def selftest():
+@@ -779,6 +791,36 @@
      check("disabled group gives zeros", model.counters["VEC_NOGROUP"] == 1)
      check("symbol for a full buffer is dropped", model.counters["SYM_DROPPED"] == 1)
  
@@ -62,11 +61,10 @@ index 7324d41..9cb568e 100644
      passed = sum(checks)
      failed = len(checks) - passed
      print(f"{passed} passed, {failed} failed", flush=True)
-diff --git a/rtl/axi_regs.sv b/rtl/axi_regs.sv
-index 5955788..1b7abd8 100644
+diff -ruN a/rtl/axi_regs.sv b/rtl/axi_regs.sv
 --- a/rtl/axi_regs.sv
 +++ b/rtl/axi_regs.sv
-@@ -31,6 +31,7 @@ module axi_regs #(
+@@ -31,6 +31,7 @@
    input  logic [3:0]  grp_sel,
    output logic [15:0] grp_alpha,
    output logic        grp_enable,
@@ -74,7 +72,7 @@ index 5955788..1b7abd8 100644
  
    input  logic [7:0]  frame_count,
    input  logic [1:0]  set_state_a,
-@@ -62,6 +63,7 @@ module axi_regs #(
+@@ -62,6 +63,7 @@
    localparam logic [9:0] IDX_ALPHA  = 10'h003;
    localparam logic [9:0] IDX_STATUS = 10'h004;
    localparam logic [9:0] IDX_COUNT  = 10'h005;
@@ -82,7 +80,7 @@ index 5955788..1b7abd8 100644
    localparam logic [9:0] IDX_GROUP  = 10'h010;
  
    // Write address and data, captured while ready is raised
-@@ -117,13 +119,15 @@ module axi_regs #(
+@@ -117,13 +119,15 @@
    logic       wr_hit_cmd;
    logic       wr_hit_alpha;
    logic       wr_hit_group;
@@ -99,7 +97,7 @@ index 5955788..1b7abd8 100644
    assign wr_group     = aw_index_q[3:0];
  
    // Writable registers
-@@ -131,6 +135,7 @@ module axi_regs #(
+@@ -131,6 +135,7 @@
    logic [15:0] group_alpha_q [16];
    logic [15:0] group_enable_q;
    logic        cmd_toggle_q;
@@ -107,7 +105,7 @@ index 5955788..1b7abd8 100644
  
    always_ff @(posedge axi_clk) begin
      if (axi_rst) begin
-@@ -176,9 +181,18 @@ module axi_regs #(
+@@ -176,9 +181,18 @@
      end
    end
  
@@ -126,7 +124,7 @@ index 5955788..1b7abd8 100644
  
    // Write response
    always_ff @(posedge axi_clk) begin
-@@ -241,6 +255,7 @@ module axi_regs #(
+@@ -241,6 +255,7 @@
          10'h00B:    rd_word = {16'd0, count[6*16 +: 16]};
          10'h00C:    rd_word = {16'd0, count[7*16 +: 16]};
          10'h00D:    rd_word = {16'd0, count[8*16 +: 16]};
@@ -134,11 +132,10 @@ index 5955788..1b7abd8 100644
          default:    rd_known = 1'b0;
        endcase
      end
-diff --git a/rtl/out_merge.sv b/rtl/out_merge.sv
-index efafaeb..08697ef 100644
+diff -ruN a/rtl/out_merge.sv b/rtl/out_merge.sv
 --- a/rtl/out_merge.sv
 +++ b/rtl/out_merge.sv
-@@ -13,6 +13,8 @@ module out_merge #(
+@@ -13,6 +13,8 @@
    output logic                 credit_ok,
    input  logic                 credit_take,
  
@@ -147,7 +144,7 @@ index efafaeb..08697ef 100644
    output logic                 prec_out_valid,
    input  logic                 prec_out_ready,
    output logic [35:0]          prec_out_data
-@@ -72,19 +74,44 @@ module out_merge #(
+@@ -72,19 +74,44 @@
      end
    end
  
@@ -194,11 +191,10 @@ index efafaeb..08697ef 100644
    // Check one lane write a cycle, each against a reservation
    always_ff @(posedge clk) begin
      if (!rst) begin
-diff --git a/rtl/prec_slice.sv b/rtl/prec_slice.sv
-index 0e56c7f..faebd1a 100644
+diff -ruN a/rtl/prec_slice.sv b/rtl/prec_slice.sv
 --- a/rtl/prec_slice.sv
 +++ b/rtl/prec_slice.sv
-@@ -233,6 +233,8 @@ module prec_slice #(
+@@ -233,6 +233,8 @@
    end
  
    // Output merge
@@ -207,7 +203,7 @@ index 0e56c7f..faebd1a 100644
    out_merge #(.LANES(LANES)) u_out (
      .clk            (core_clk),
      .rst            (core_rst),
-@@ -241,6 +243,7 @@ module prec_slice #(
+@@ -241,6 +243,7 @@
      .lane_data      (lane_out_data),
      .credit_ok      (credit_ok),
      .credit_take    (credit_take),
@@ -215,7 +211,7 @@ index 0e56c7f..faebd1a 100644
      .prec_out_valid (prec_out_valid),
      .prec_out_ready (prec_out_ready),
      .prec_out_data  (prec_out_data)
-@@ -349,6 +352,7 @@ module prec_slice #(
+@@ -349,6 +352,7 @@
      .grp_sel        (grp_sel),
      .grp_alpha      (grp_alpha),
      .grp_enable     (grp_enable),
@@ -223,11 +219,10 @@ index 0e56c7f..faebd1a 100644
      .frame_count    (frame_count),
      .set_state_a    (set_state_a),
      .set_state_b    (set_state_b),
-diff --git a/tb/prec_slice_tb.sv b/tb/prec_slice_tb.sv
-index 50ec512..652b26b 100644
+diff -ruN a/tb/prec_slice_tb.sv b/tb/prec_slice_tb.sv
 --- a/tb/prec_slice_tb.sv
 +++ b/tb/prec_slice_tb.sv
-@@ -21,6 +21,7 @@ module prec_slice_tb;
+@@ -21,6 +21,7 @@
    localparam logic [11:0] R_DROPPED    = 12'h02C;
    localparam logic [11:0] R_SAT        = 12'h030;
    localparam logic [11:0] R_CLAMPS     = 12'h034;
@@ -235,7 +230,7 @@ index 50ec512..652b26b 100644
    localparam logic [11:0] R_GROUP      = 12'h040;
  
    // Counter indices, in address order from SETS_DONE
-@@ -146,8 +147,13 @@ module prec_slice_tb;
+@@ -146,8 +147,13 @@
    logic [31:0]    s_axi_rdata_s;
    logic [1:0]     s_axi_rresp_s;
    logic [319:0]   rtn_out_s;
@@ -249,7 +244,7 @@ index 50ec512..652b26b 100644
      sym_in_valid_s = sym_in_valid;
      sym_in_data_s = sym_in_data;
      prec_out_ready_s = prec_out_ready;
-@@ -181,12 +187,14 @@ module prec_slice_tb;
+@@ -181,12 +187,14 @@
  
    // Run control
    string   test_name = "workload";
@@ -264,7 +259,7 @@ index 50ec512..652b26b 100644
    bit      trace = 0;
  
    function automatic void fail(input string msg);
-@@ -211,8 +219,8 @@ module prec_slice_tb;
+@@ -211,8 +219,8 @@
    // Watchdog
    always @(posedge core_clk) begin
      cycle <= cycle + 1;
@@ -275,7 +270,7 @@ index 50ec512..652b26b 100644
        $display("BENCH FAIL");
        $finish;
      end
-@@ -323,6 +331,7 @@ module prec_slice_tb;
+@@ -323,6 +331,7 @@
    // registers
    logic [15:0] rm_alpha = '0;
    logic [16:0] rm_group [16];
@@ -283,7 +278,7 @@ index 50ec512..652b26b 100644
  
    // alignment
    logic [39:0] al_q [8][$];
-@@ -370,6 +379,188 @@ module prec_slice_tb;
+@@ -370,6 +379,152 @@
    int          chan_transfers = 0;
    int          vec_info [int];
  
@@ -291,27 +286,18 @@ index 50ec512..652b26b 100644
 +  // Beam mute timeline
 +
 +  // A change applies to outputs that enter the output register at edge from or
-+  // later. An AXI reset clears the mask at an edge that the ports do not show,
-+  // so outputs entering from edge early onwards may carry either mask.
++  // later. The list is kept in the order of from.
 +  typedef struct {
 +    longint     accept;
-+    longint     early;
 +    longint     from;
 +    logic [7:0] mask;
 +    bit         write;
++    bit         lost;
 +  } mute_change_t;
 +
-+  // A write taken after axi_rst_n falls gets no response and may act on the
-+  // outputs only until the register clears, so it is kept apart.
-+  typedef struct {
-+    longint     accept;
-+    logic [7:0] mask;
-+    int         reset;
-+  } mute_lost_t;
-+
 +  mute_change_t mute_changes [$];
-+  mute_lost_t   mute_lost [$];
 +  longint       mute_accepts [$];
++  int           mute_lost_writes = 0;
 +  int           mute_edge_old = 0;
 +  int           mute_edge_new = 0;
 +  int           mute_edge_same = 0;
@@ -319,11 +305,9 @@ index 50ec512..652b26b 100644
 +  int           mute_held = 0;
 +  int           mute_held_muted = 0;
 +  int           mute_held_unmuted = 0;
-+  int           mute_window = 0;
-+  int           mute_either = 0;
++  int           mute_reset_old = 0;
++  int           mute_reset_new = 0;
 +  int           mute_lost_acted = 0;
-+  int           mute_stage = 0;
-+  int           mute_stage_reset = -1;
 +  int           mute_after_reset = 0;
 +  int           mute_sat_masked = 0;
 +  int           mute_switch_edges = -1;
@@ -344,44 +328,53 @@ index 50ec512..652b26b 100644
 +    if (mute_last_transfer == accept && muted(mute_last_expected, mask) !== mute_last_word) mute_transfer_same++;
 +
 +    change.accept = accept;
-+    change.early = accept + 2;
 +    change.from = accept + 2;
 +    change.mask = mask;
 +    change.write = 1;
++    change.lost = 0;
 +    mute_changes.push_back(change);
 +  endfunction
 +
-+  // record an AXI reset, which clears the register by its 5th edge
++  // Record an AXI reset first seen at axi_clk edge E1. The synchronizer resets
++  // the AXI registers at E5, which is core_clk edge E1 + 8, so the cleared mask
++  // applies from E1 + 10, like a write accepted at E1 + 8.
 +  function automatic void mute_reset_seen(input longint first_edge);
 +    mute_change_t change;
 +    change.accept = first_edge;
-+    change.early = first_edge + 2;
 +    change.from = first_edge + 10;
 +    change.mask = '0;
 +    change.write = 0;
++    change.lost = 0;
 +    mute_changes.push_back(change);
 +  endfunction
 +
-+  // record a write taken in the window of the last AXI reset
++  // A write taken after axi_rst_n falls gets no response, but acts from its
++  // own A + 2 until the clear, so it goes in before the reset's change.
 +  function automatic void mute_lost_seen(input longint accept, input logic [7:0] mask);
-+    mute_lost_t lost;
-+    lost.accept = accept;
-+    lost.mask = mask;
-+    lost.reset = mute_changes.size() - 1;
-+    mute_lost.push_back(lost);
++    mute_change_t change;
++    change.accept = accept;
++    change.from = accept + 2;
++    change.mask = mask;
++    change.write = 1;
++    change.lost = 1;
++    mute_changes.insert(mute_changes.size() - 1, change);
++    mute_lost_writes++;
 +  endfunction
 +
 +  // describe the mask in effect at an entry edge, for failure messages
 +  function automatic string mute_context(input longint entry);
 +    int k;
 +    string text;
++    string source;
 +    k = -1;
 +    foreach (mute_changes[n]) if (mute_changes[n].from <= entry) k = n;
 +    if (k < 0) text = "mask 00";
-+    else text = $sformatf("mask %02h from the %s at edge %0d", mute_changes[k].mask,
-+                          mute_changes[k].write ? "write accepted" : "AXI reset seen", mute_changes[k].accept);
++    else begin
++      source = !mute_changes[k].write ? "AXI reset seen" : mute_changes[k].lost ? "write taken in an AXI reset" : "write accepted";
++      text = $sformatf("mask %02h from the %s at edge %0d", mute_changes[k].mask, source, mute_changes[k].accept);
++    end
 +    if (k + 1 < mute_changes.size() && mute_changes[k + 1].accept <= entry)
-+      text = {text, $sformatf(", next change at edge %0d", mute_changes[k + 1].accept)};
++      text = {text, $sformatf(", next change at edge %0d applies from %0d", mute_changes[k + 1].accept, mute_changes[k + 1].from)};
 +    return text;
 +  endfunction
 +
@@ -391,75 +384,41 @@ index 50ec512..652b26b 100644
 +    int k;
 +    logic [7:0] mask;
 +    logic [7:0] previous;
-+    bit ok;
-+    bit window;
-+    bit cleared;
-+    bit lost;
-+    int stages;
-+    int lowest;
-+    int highest;
 +
 +    k = -1;
 +    foreach (mute_changes[n]) if (mute_changes[n].from <= entry) k = n;
 +    mask = (k < 0) ? 8'h00 : mute_changes[k].mask;
 +    previous = (k < 1) ? 8'h00 : mute_changes[k - 1].mask;
 +    wanted = muted(expected, mask);
-+    ok = (word === wanted);
++    if (word !== wanted) return 0;
++    if (!tally) return 1;
 +
-+    // Inside an AXI reset's window, allow the old mask, then the mask of a write
-+    // lost to the reset once it can act, then the cleared mask, in that order.
-+    window = (k + 1 < mute_changes.size() && !mute_changes[k + 1].write && mute_changes[k + 1].early <= entry);
-+    lowest = ok ? 0 : -1;
-+    highest = ok ? 0 : -1;
-+    lost = 0;
-+    stages = 0;
-+    if (window) begin
-+      foreach (mute_lost[n]) if (mute_lost[n].reset == k + 1) begin
-+        stages++;
-+        if (mute_lost[n].accept + 2 <= entry && word === muted(expected, mute_lost[n].mask)) begin
-+          if (lowest < 0) lowest = stages;
-+          highest = stages;
-+          lost = 1;
-+        end
-+      end
-+    end
-+    cleared = window && (word === muted(expected, mute_changes[k + 1].mask));
-+    if (cleared) begin
-+      if (lowest < 0) lowest = stages + 1;
-+      highest = stages + 1;
-+    end
-+    if (lowest >= 0) ok = 1;
-+    if (!ok || !tally) return ok;
-+    if (window) begin
-+      mute_window++;
-+      if (mute_stage_reset != k + 1) begin
-+        mute_stage_reset = k + 1;
-+        mute_stage = 0;
-+      end
-+      if (highest < mute_stage)
-+        fail($sformatf("output entering at edge %0d has a mask that the AXI reset had already replaced", entry));
-+      if (lowest > mute_stage) mute_stage = lowest;
-+      if (word !== wanted && cleared) mute_either++;
-+      else if (word !== wanted && lost) mute_lost_acted++;
-+    end
-+
-+    // count outputs that tell the old mask from the new one
++    // count outputs that tell the new mask from the one before
 +    if (k >= 0 && muted(expected, previous) !== wanted) begin
-+      if (!mute_changes[k].write) mute_after_reset++;
++      if (!mute_changes[k].write) begin
++        mute_after_reset++;
++        if (entry == mute_changes[k].from) mute_reset_new++;
++      end else if (mute_changes[k].lost) mute_lost_acted++;
 +      else if (transfer == entry + 1) begin
 +        if (mute_switch_edges < 0 || transfer - mute_changes[k].accept < mute_switch_edges)
 +          mute_switch_edges = int'(transfer - mute_changes[k].accept);
 +        if (entry == mute_changes[k].accept + 2) mute_edge_new++;
 +      end
 +    end
-+    if (k + 1 < mute_changes.size() && mute_changes[k + 1].write && muted(expected, mute_changes[k + 1].mask) !== wanted) begin
-+      if (entry == mute_changes[k + 1].accept + 1 && transfer == entry + 1) mute_edge_old++;
-+      if (entry == mute_changes[k + 1].accept) mute_edge_same++;
-+      if (transfer == mute_changes[k + 1].accept) mute_transfer_same++;
-+      if (transfer >= mute_changes[k + 1].accept + 3) begin
-+        mute_held++;
-+        if (mask[word[32:30]]) mute_held_muted++;
-+        else mute_held_unmuted++;
++
++    // count outputs that tell the old mask from the next one
++    if (k + 1 < mute_changes.size() && muted(expected, mute_changes[k + 1].mask) !== wanted) begin
++      if (!mute_changes[k + 1].write) begin
++        if (entry == mute_changes[k + 1].from - 1) mute_reset_old++;
++      end else if (!mute_changes[k + 1].lost) begin
++        if (entry == mute_changes[k + 1].accept + 1 && transfer == entry + 1) mute_edge_old++;
++        if (entry == mute_changes[k + 1].accept) mute_edge_same++;
++        if (transfer == mute_changes[k + 1].accept) mute_transfer_same++;
++        if (transfer >= mute_changes[k + 1].accept + 3) begin
++          mute_held++;
++          if (mask[word[32:30]]) mute_held_muted++;
++          else mute_held_unmuted++;
++        end
 +      end
 +    end
 +    if (expected[35] && !word[35]) mute_sat_masked++;
@@ -472,7 +431,7 @@ index 50ec512..652b26b 100644
    function automatic bit in_window(input int frame);
      return (frame == ms_n) || (frame == ((ms_n + 1) & 255));
    endfunction
-@@ -511,10 +702,11 @@ module prec_slice_tb;
+@@ -511,10 +666,11 @@
      ch_words.delete();
    endfunction
  
@@ -485,7 +444,7 @@ index 50ec512..652b26b 100644
      b = int'(word[32:30]);
      if (exp_q[b].size() == 0) begin
        if (!in_reset) fail($sformatf("unexpected output %09h on beam %0d", word, b));
-@@ -522,10 +714,10 @@ module prec_slice_tb;
+@@ -522,10 +678,10 @@
      end
      expected = exp_q[b].pop_front();
      vid = exp_v[b].pop_front();
@@ -500,7 +459,7 @@ index 50ec512..652b26b 100644
      if (word[35]) count(C_SAT);
      out_total++;
      if (out_first < 0) out_first = cycle;
-@@ -571,6 +763,7 @@ module prec_slice_tb;
+@@ -571,6 +727,7 @@
    bit          core_low [4] = '{0, 0, 0, 0};
    bit          core_was_low = 1;
    int          core_resets = 0;
@@ -508,7 +467,7 @@ index 50ec512..652b26b 100644
    bit          prev_out_valid = 0;
    bit          prev_out_ready = 0;
    logic [35:0] prev_out_data = '0;
-@@ -590,6 +783,7 @@ module prec_slice_tb;
+@@ -590,6 +747,7 @@
  
      // apply the reset to the model at the first edge after it
      if (core_rst_n && core_was_low) begin
@@ -516,7 +475,7 @@ index 50ec512..652b26b 100644
        sb_core_reset();
        core_resets++;
      end
-@@ -604,7 +798,7 @@ module prec_slice_tb;
+@@ -604,7 +762,7 @@
        chan_transfers++;
        sb_chan(chan_in_last_s, chan_in_data_s);
      end
@@ -525,7 +484,7 @@ index 50ec512..652b26b 100644
  
      // output held while stalled
      if (prev_out_valid && !prev_out_ready && prev_core_high && !in_reset) begin
-@@ -640,6 +834,7 @@ module prec_slice_tb;
+@@ -640,6 +798,7 @@
    logic [1:0]  prev_rresp;
    logic [31:0] prev_rdata;
    int          same_edge = 0;
@@ -533,7 +492,7 @@ index 50ec512..652b26b 100644
    int          clear_cmds = 0;
    longint      last_write_cycle = 0;
    longint      last_read_cycle = 0;
-@@ -648,11 +843,12 @@ module prec_slice_tb;
+@@ -648,11 +807,12 @@
    function automatic bit mapped(input logic [11:0] addr);
      logic [11:0] a;
      a = {addr[11:2], 2'b00};
@@ -547,7 +506,7 @@ index 50ec512..652b26b 100644
      for (int g = 0; g < 16; g++) rm_group[g] = 17'h10000;
    endfunction
  
-@@ -677,6 +873,7 @@ module prec_slice_tb;
+@@ -677,6 +837,7 @@
                 cycle, s_axi_awvalid_s, s_axi_awready_s, s_axi_awaddr_s, s_axi_wvalid_s, s_axi_wready_s, s_axi_wdata_s, s_axi_wstrb_s,
                 s_axi_bvalid_s, s_axi_bready_s, s_axi_bresp_s, s_axi_arvalid_s, s_axi_arready_s, s_axi_araddr_s,
                 s_axi_rvalid_s, s_axi_rready_s, s_axi_rresp_s, s_axi_rdata_s);
@@ -555,7 +514,7 @@ index 50ec512..652b26b 100644
      held = axi_low[0] && axi_low[1] && axi_low[2] && axi_low[3];
      if (held && (s_axi_awready_s || s_axi_wready_s || s_axi_bvalid_s || s_axi_arready_s || s_axi_rvalid_s))
        fail($sformatf("AXI handshake output high in reset: aw %0d w %0d b %0d ar %0d r %0d",
-@@ -689,6 +886,13 @@ module prec_slice_tb;
+@@ -689,6 +850,13 @@
        prev_b = 0;
        prev_r = 0;
      end
@@ -569,7 +528,7 @@ index 50ec512..652b26b 100644
      axi_was_low = in_reset;
  
      if (!in_reset) begin
-@@ -731,6 +935,7 @@ module prec_slice_tb;
+@@ -731,6 +899,7 @@
          if (raddr == R_ID) exp_rdata = 32'h50524543;
          else if (raddr == R_CONFIG) exp_rcheck = 0;
          else if (raddr == R_ALPHA) exp_rdata = {16'h0, rm_alpha};
@@ -577,7 +536,7 @@ index 50ec512..652b26b 100644
          else if (raddr >= R_GROUP && raddr <= 12'h07C) exp_rdata = {15'h0, rm_group[raddr[5:2]]};
          else if (mapped(raddr) && raddr != R_CMD) exp_rcheck = 0;
          if (w_acc && waddr == raddr) same_edge++;
-@@ -742,6 +947,12 @@ module prec_slice_tb;
+@@ -742,6 +911,12 @@
          if (waddr == R_ALPHA) begin
            value = strobe({16'h0, rm_alpha}, s_axi_wdata_s, s_axi_wstrb_s);
            rm_alpha = value[15:0];
@@ -590,7 +549,7 @@ index 50ec512..652b26b 100644
          end else if (waddr >= R_GROUP && waddr <= 12'h07C) begin
            value = strobe({15'h0, rm_group[waddr[5:2]]}, s_axi_wdata_s, s_axi_wstrb_s);
            rm_group[waddr[5:2]] = value[16:0];
-@@ -986,6 +1197,7 @@ module prec_slice_tb;
+@@ -986,6 +1161,7 @@
    task automatic check_registers(input string where);
      logic [31:0] value;
      rd(R_ALPHA, value);
@@ -598,7 +557,7 @@ index 50ec512..652b26b 100644
      for (int g = 0; g < 16; g++) rd(R_GROUP + 12'(4 * g), value);
    endtask
  
-@@ -1355,14 +1567,8 @@ module prec_slice_tb;
+@@ -1355,14 +1531,8 @@
  
    `include "tb_tests.svh"
  
@@ -615,7 +574,7 @@ index 50ec512..652b26b 100644
        "workload":     test_workload();
        "latency":      test_latency();
        "rtn":          test_rtn();
-@@ -1375,8 +1581,44 @@ module prec_slice_tb;
+@@ -1375,8 +1545,44 @@
        "resets":       test_resets();
        "reset_min":    test_reset_min();
        "cross":        test_cross();
@@ -661,8 +620,7 @@ index 50ec512..652b26b 100644
      finish_run();
    end
  
-diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index fd81960..adb7dbc 100644
+diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -499,7 +499,7 @@
@@ -750,7 +708,7 @@ index fd81960..adb7dbc 100644
          else matched++;
        end
      end
-@@ -1167,3 +1192,353 @@
+@@ -1167,3 +1192,401 @@
      foreach (cases[k]) run_case(cases[k]);
      report_figures(1);
    endtask
@@ -947,11 +905,48 @@ index fd81960..adb7dbc 100644
 +    cycles(20);
 +  endtask
 +
++  // Stall the output so that the FIFO fills, pulse axi_rst_n, and end the
++  // stall a few edges after E1, so that outputs enter the output register on
++  // consecutive edges across E1 + 9 and E1 + 10, where the clear applies.
++  task automatic mute_reset_burst();
++    int release_edges;
++    logic [31:0] value;
++    logic [1:0] resp;
++    mute_feed();
++    out_ready_pct = 100;
++    mute_write(8'hFF);
++    cycles($urandom_range(20, 40));
++    out_ready_pct = 0;
++    cycles($urandom_range(24, 40));
++    release_edges = $urandom_range(1, 6);
++    @(posedge axi_clk);
++    #(0.3 * period_ns);
++    fork
++      begin
++        axi_rst_n = 1'b0;
++        #(2.0 * period_ns * $urandom_range(4, 8));
++        axi_rst_n = 1'b1;
++      end
++      begin
++        // prec_out_ready rises after edge E1 + release_edges + 1
++        @(posedge axi_clk);
++        #((release_edges + 0.2) * period_ns);
++        out_ready_pct = 100;
++      end
++    join
++    mute_mask = 8'h00;
++    axi_read(R_MUTE, value, resp);
++    if (value !== 32'h0 || resp !== 2'b00) fail($sformatf("BEAM_MUTE reads %08h after the AXI reset", value));
++    check_registers("AXI reset");
++    cycles(20);
++  endtask
++
 +  task automatic test_mute();
 +    logic [31:0] value;
 +    logic [1:0] resp;
 +    int waited;
 +    int seen;
++    real rate;
 +    logic [7:0] pairs [8] = '{8'h0F, 8'hF0, 8'hFF, 8'h00, 8'h00, 8'hFF, 8'h81, 8'h18};
 +    watchdog_cycles = 60000;
 +    init_run();
@@ -1068,30 +1063,41 @@ index fd81960..adb7dbc 100644
 +    end
 +    out_ready_pct = 100;
 +
-+    $display("mute: AXI reset in traffic with every beam muted");
-+    mute_feed();
-+    mute_write(8'hFF);
-+    cycles($urandom_range(20, 60));
-+    phase_delay();
-+    axi_rst_n = 1'b0;
-+    #(2.0 * period_ns * $urandom_range(4, 8));
-+    axi_rst_n = 1'b1;
-+    mute_mask = 8'h00;
-+    axi_read(R_MUTE, value, resp);
-+    if (value !== 32'h0 || resp !== 2'b00) fail($sformatf("BEAM_MUTE reads %08h after the AXI reset", value));
-+    check_registers("AXI reset");
++    $display("mute: AXI resets in traffic with every beam muted, outputs entering on consecutive edges");
++    for (int k = 0; k < 8; k++) begin
++      if (k >= 2 && mute_reset_old != 0 && mute_reset_new != 0) break;
++      mute_reset_burst();
++    end
 +    mute_feed();
 +    cycles(100);
 +    drain();
-+    $display("mute: %0d outputs unmuted after the AXI reset window, %0d in the window, %0d of them unmuted", mute_after_reset, mute_window, mute_either);
-+    if (mute_after_reset == 0) fail("no output showed the cleared mask after the AXI reset");
++    $display("mute: %0d outputs entered at E1 + 9 with the old mask, %0d at E1 + 10 with the cleared mask",
++             mute_reset_old, mute_reset_new);
++    $display("mute: %0d outputs unmuted after AXI resets", mute_after_reset);
++    if (mute_reset_old == 0) fail("no output of a muted beam entered at E1 + 9 of an AXI reset");
++    if (mute_reset_new == 0) fail("no output of a muted beam entered at E1 + 10 of an AXI reset");
 +
 +    $display("mute: writes near axi_rst_n in traffic");
 +    for (int offset = 0; offset <= 5; offset++) mute_reset_write(offset, 8'h3C, 8'hC3);
 +    drain();
-+    $display("mute: %0d writes taken in AXI reset windows, %0d outputs with their mask, %0d in the windows",
-+             mute_lost.size(), mute_lost_acted, mute_window);
-+    if (mute_lost.size() != 4) fail($sformatf("%0d writes taken in AXI reset windows, expected 4", mute_lost.size()));
++    $display("mute: %0d writes taken in AXI reset windows, %0d outputs with their mask", mute_lost_writes, mute_lost_acted);
++    if (mute_lost_writes != 4) fail($sformatf("%0d writes taken in AXI reset windows, expected 4", mute_lost_writes));
++    if (mute_lost_acted == 0) fail("no output showed the mask of a write taken in an AXI reset");
++
++    $display("mute: rate and latency, 500 vectors offered every cycle with beams 0, 2, 5 and 7 muted");
++    mute_write(8'hA5);
++    cycles(20);
++    lat_enable = 1;
++    out_first = -1;
++    out_window_count = 0;
++    queue_frame(500, four_groups, 0, 0);
++    send_vecs();
++    drain();
++    lat_enable = 0;
++    rate = (out_window_count > 1) ? real'(out_window_count - 1) * 1000.0 / real'(out_last - out_first) : 0.0;
++    $display("mute: %0d outputs between cycles %0d and %0d", out_window_count, out_first, out_last);
++    $display("FIGURE beam_symbols_per_kcycle %0d", int'(rate));
++    if (rate < 500.0 * lanes) fail($sformatf("sustained rate %0.1f beam-symbols per 1000 cycles, bound %0d", rate, 500 * lanes));
 +
 +    $display("mute: counters");
 +    check_counters("mute");
@@ -1102,5 +1108,5 @@ index fd81960..adb7dbc 100644
 +    if (mute_sat_masked == 0) fail("no saturated output was muted");
 +    $display("FIGURE mute_switch_edges %0d", mute_switch_edges);
 +    if (mute_switch_edges != 3) fail($sformatf("first output with the new mask left %0d edges after the write, expected 3", mute_switch_edges));
-+    report_figures(0);
++    report_figures(1);
 +  endtask

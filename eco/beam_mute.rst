@@ -53,12 +53,11 @@ Each write takes effect at its own A + 2, also when writes follow each other
 at the minimum spacing of the AXI slave (one accepted write every 3 axi_clk
 cycles, 6 core_clk edges).
 
-An AXI reset clears the register at the edge where the AXI registers are
-reset (at the latest the 5th axi_clk edge after axi_rst_n falls, see Resets),
-and the cleared mask applies to outputs that enter the output register 2
-core_clk edges later, like a write. A write accepted in the edges between
-axi_rst_n's fall and the AXI ready outputs' fall is lost like any transfer in
-that window, and may act on the outputs only until the register clears.
+An AXI reset clears the register at axi_clk edge E5, where E1 is the first
+axi_clk edge at which axi_rst_n is low. That is core_clk edge E1 + 8, so the
+cleared mask applies to outputs that enter the output register at E1 + 10 or
+later, like a write. A write accepted at E1 to E4 still reaches the register
+and acts on the outputs only up to E1 + 9 (doc/interface.rst, Beam mute).
 
 Implementation
 --------------

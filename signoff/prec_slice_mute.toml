@@ -27,6 +27,12 @@ figure = "start_nets_rerouted"
 value = "nets_rerouted - cells_added"
 max = 1200
 
+# Rate of every run that measures it
+# The specification's rate holds with any mask set, and the mute run measures it with beams 0, 2, 5 and 7 muted.
+[[goal]]
+figure = "bench_min_beam_symbols_per_kcycle"
+min = 500
+
 # Modes
 [[mode]]
 name = "func"
@@ -85,15 +91,91 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "addresses are word aligned with bits 1:0 ignored, and no writable register has a field above bit 16"
 
-# Hand-off views: built from the ECO database by make handoff, committed by make handoff-views
-[[rebuilt]]
-committed = "views/prec_slice.lef"
-built = "build/handoff/prec_slice.lef"
+# Beam mute faults
+# Each patch changes a line of eco/beam_mute.patch, so make mute-src rebuilds the copy with the fault in it.
+[[fault]]
+patch = "tests/faults/mute_one_edge_late.patch"
+build = "make mute-src"
+fails = "bench:run/test=mute,seed=13"
 
-[[rebuilt]]
-committed = "views/prec_slice_*.lib"
-built = "build/handoff/prec_slice_*.lib"
+[[fault]]
+patch = "tests/faults/mute_one_edge_early.patch"
+build = "make mute-src"
+fails = "bench:run/test=mute,seed=13"
 
-[[rebuilt]]
-committed = "views/prec_slice.pins"
-built = "build/handoff/prec_slice.pins"
+[[fault]]
+patch = "tests/faults/sat_count_muted.patch"
+build = "make mute-src"
+fails = "bench:run/test=mute,seed=13"
+
+[[fault]]
+patch = "tests/faults/axi_reset_keeps_mask.patch"
+build = "make mute-src"
+fails = "bench:run/test=mute,seed=13"
+
+[[fault]]
+patch = "tests/faults/core_reset_clears_mask.patch"
+build = "make mute-src"
+fails = "bench:run/test=mute,seed=13"
+
+[[fault]]
+patch = "tests/faults/mute_neighbour_beam.patch"
+build = "make mute-src"
+fails = "bench:run/test=mute,seed=13"
+
+[[fault]]
+patch = "tests/faults/waiting_output_changes.patch"
+build = "make mute-src"
+fails = "bench:run/test=mute,seed=13"
+
+[[fault]]
+patch = "tests/faults/muted_sat_kept.patch"
+build = "make mute-src"
+fails = "bench:run/test=mute,seed=13"
+
+[[fault]]
+patch = "tests/faults/mute_strobe_ignored.patch"
+build = "make mute-src"
+fails = "bench:run/test=mute,seed=13"
+
+# Faults in the project's own checks of the ECO layout
+# needs names the built files that make reads on its way to a check. A copy of a build over 3 GB then still finds
+# every flow and ECO stage up to date, and make runs the check alone.
+[[fault]]
+name = "mute_gate_foreign_input"
+build = "FAULT_IN=build/mute/flow/lanes1/8_mute.odb FAULT_OUT=build/mute/flow/lanes1/8_mute.odb openroad -exit -no_init tests/faults/foreign_mute_gate.tcl"
+command = "make mute-bus-plan"
+says = "prec_out_data[0] is driven by logic"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb"]
+
+[[fault]]
+name = "mute_scan_chain_cut"
+build = "python3 tests/faults/broken_scan_chain.py --netlist build/mute/flow/lanes1/8_mute.v --chains build/mute/flow/lanes1/scan_chains.txt"
+command = "make mute-scan-shift"
+says = "scan_shift: FAIL, 1 of 8 chains broken"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb", "build/mute/flow/lanes1/8_mute.v"]
+
+[[fault]]
+name = "mute_return_pins_swapped"
+build = "FAULT_IN=build/mute/flow/lanes1/8_mute.odb FAULT_OUT=build/mute/flow/lanes1/8_mute.odb openroad -exit -no_init tests/faults/swapped_return_pins.tcl"
+command = "make mute-pin-order"
+says = "pin_order: FAIL, rtn_in[11] is out of bit order"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb"]
+
+[[fault]]
+name = "mute_ingest_buffer_no_reset"
+patch = "tests/faults/ingest_buffer_no_reset.patch"
+command = "make mute-fourstate"
+says = "FAIL chan_in_ready is unknown"
+
+# The ECO's route stage routes the placed ECO again before it judges it, about 20 minutes on four cores
+[[fault]]
+name = "mute_route_weak_driver"
+build = "FAULT_IN=build/mute/flow/lanes1/8_1_mute.odb FAULT_OUT=build/mute/flow/lanes1/8_1_mute.odb openroad -exit -no_init tests/eco_fault/weaken_driver.tcl"
+command = "make mute-eco"
+says = "eco_mute_route: FAIL"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb"]
