@@ -708,6 +708,55 @@ floorplan stage writes them again from its database with scripts/bumps.tcl,
 which reads the pad lattice from the flow settings and stops if a pad whose
 centre lies in the core covers no M9 strap of its rail.
 
+Spare cells
+-----------
+
+Spare cells let a later change be made in metal only. They are added to the
+placed design in islands, after placement's tie and design repair, since the
+tie repair would otherwise give every tied pin a tie cell of its own. The RTL
+does not change, and equivalence with the synthesized netlist still holds.
+
+Each island holds 20 cells, in RVT so that their leakage stays small:
+
+==============================  =====  ====================================
+cell                            count  inputs tied
+==============================  =====  ====================================
+NAND2x1, NOR2x1, INVx1          2 each NOR2 high, the others low
+AO21x1, AOI21x1, AO22x1,        1 each low
+AOI22x1, XOR2x1, BUFx2
+OA21x2, OAI21x1, OA22x2,        1 each high
+OAI22x1
+SDFHx1 scan flop                2      D low
+TIELOx1, TIEHIx1                1 each
+==============================  =====  ====================================
+
+The budget is 1.5% of the placed cells. Placement leaves 60,207 cells, so
+the budget is about 900 cells, or 45 islands of 20. The standard-cell rows
+outside the corridor cover 14,846 um2, which gives each island about 330 um2,
+a square of 18.2 um. A grid of 19 um over the core, counting every square that
+rows cover at least half of outside the corridor, gives 45 islands, each at
+the centre of the free sites in its square. One more island sits beside
+axi_regs' read data register and one beside out_merge, where register and
+output changes land. The read data island has four more scan flops, on
+axi_clk, because read data bits 18, 19, 21 and 23 to 31 have no flop and
+bits 20, 22, 28 and 30 share bit 17's, so each later read data bit costs an
+axi_clk flop. That makes 47 islands and 944 cells, 1.57% of the placed cells
+and 118.6 um2 of cell area.
+
+No island lies in the corridor or within 2 um of it, nor in a macro's halo.
+Each spare cell keeps one free site on each side, for pin access in a later
+route. The gates, tie cells and tie nets are dont_touch, so that no repair
+sizes, buffers or removes them, and their outputs stay open. A spare flop
+takes its clock from the ungated root net of core_clk (axi_clk beside the
+read data register) before the clock tree is built, so the tree puts it on
+the nearest leaf, and its scan enable from the scan enable tree. It joins the
+scan chain of its clock after the nearest flop that is not a return-link
+station. Each chain takes at most its share of the spare flops, so the core_clk
+chains keep their spread of 20 flops (919 to 939 flops after, 905 to 925
+before), and the axi_clk chain grows from 357 to 361 flops.
+flow/spares.tcl writes the islands to reports/spare_cells.txt and the chains
+to spare_chains.txt.
+
 Flow
 ----
 
@@ -724,6 +773,8 @@ floorplan   floorplan.tcl, pdn.tcl      2_floorplan.odb: outline, macros, pins, 
                                         power grid
 scan        scan.tcl                    3_scan.odb: scan flops in place of plain flops
 place       place.tcl, stitch.tcl       4_place.odb: placed, chains stitched, repaired
+spares      spares.tcl                  4_spare.odb: spare cell islands, spare flops on
+                                        the chains
 cts         cts.tcl, scan_enable.tcl    5_1_cts.odb: both clock trees, scan enable tree
 cts_repair  cts_repair.tcl,             5_cts.odb: setup and hold repair in func, then
             cts_hold_shift.tcl          hold repair in shift

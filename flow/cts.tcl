@@ -8,7 +8,7 @@ set_thread_count $thread_count
 set stage_dir $::env(STAGE_DIR)
 set report_dir $stage_dir/reports
 file mkdir $report_dir
-read_db $stage_dir/4_place.odb
+read_db $stage_dir/4_spare.odb
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

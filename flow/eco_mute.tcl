@@ -524,7 +524,11 @@ sta::redirect_file_begin $report_dir/mute_placed_paths.txt
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
 sta::redirect_file_end
 set_dont_use $place_dont_use
-repair_design
+
+# Repair slew and capacitance with a margin of 10%
+# On the base with spare cells, routing took the mask bits' fanout 5 ps past the 320 ps slew limit, which the
+# placement estimate had kept under it.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_buffer_percent 1 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 1 -skip_buffer_removal
 report_corners mute_placed $report_dir/mute_placed_slack.txt

@@ -40,12 +40,13 @@ $(FLOW_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 	@if [ $$(wc -l < $@) -ge $$(wc -l < $<) ]; then echo "flow: FAIL, no clock-gate condition found in $<"; rm -f $@; exit 1; fi
 
-.PHONY: synth floorplan scan place cts groute route eco gds final clock-report scan-shift pin-order bus-plan flow-check final-vt-mix picture flow-clean
+.PHONY: synth floorplan scan place spares cts groute route eco gds final clock-report scan-shift pin-order bus-plan flow-check final-vt-mix picture spare-picture flow-clean
 
 synth: $(FLOW_STAGE_DIR)/prec_slice.v
 floorplan: $(FLOW_STAGE_DIR)/2_floorplan.odb
 scan: $(FLOW_STAGE_DIR)/3_scan.odb
 place: $(FLOW_STAGE_DIR)/4_place.odb
+spares: $(FLOW_STAGE_DIR)/4_spare.odb
 cts: $(FLOW_STAGE_DIR)/5_cts.odb
 groute: $(FLOW_STAGE_DIR)/5_groute.odb
 route: $(FLOW_STAGE_DIR)/6_final.odb
@@ -90,7 +91,15 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-$(eval $(call flow_stamp,cts,$(FLOW_STAGE_DIR)/4_place.odb flow/cts.tcl flow/scan_enable.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(FLOW_STAGE_DIR)/scan_chains.txt: $(FLOW_STAGE_DIR)/4_place.odb
+	@test -f $@
+
+$(eval $(call flow_stamp,spares,$(FLOW_STAGE_DIR)/4_place.odb $(FLOW_STAGE_DIR)/scan_chains.txt flow/spares.tcl $(FLOW_COMMON)))
+$(FLOW_STAGE_DIR)/4_spare.odb $(FLOW_STAGE_DIR)/spare_chains.txt &: $(FLOW_STAMP_DIR)/spares
+	$(FLOW_ENV) /usr/bin/time -f "spares: %e s" $(OPENROAD_RUN) flow/spares.tcl > $(FLOW_STAGE_DIR)/spares.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/spares.log | tail -20; exit 1)
+	@grep -E "^spares:" $(FLOW_STAGE_DIR)/spares.log
+
+$(eval $(call flow_stamp,cts,$(FLOW_STAGE_DIR)/4_spare.odb flow/cts.tcl flow/scan_enable.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(FLOW_STAGE_DIR)/5_1_cts.odb: $(FLOW_STAMP_DIR)/cts
 	$(FLOW_ENV) /usr/bin/time -f "cts: %e s" $(OPENROAD_RUN) flow/cts.tcl > $(FLOW_STAGE_DIR)/cts.log 2>&1 || (grep -v STA-1212 $(FLOW_STAGE_DIR)/cts.log | tail -20; exit 1)
 	@grep -E "^(cts|scan_enable)" $(FLOW_STAGE_DIR)/cts.log | grep -v " um away$$"
@@ -140,7 +149,7 @@ clock-report: $(FLOW_STAGE_DIR)/reports/final_summary.txt
 	$(FLOW_ENV) CLOCK_DB=$(FLOW_STAGE_DIR)/7_eco.odb openroad -exit -no_init -threads $(FLOW_THREADS) scripts/clock_report.tcl
 
 scan-shift: $(FLOW_STAGE_DIR)/7_eco.odb
-	$(FLOW_ENV) python3 scripts/scan_shift.py --netlist $(FLOW_STAGE_DIR)/7_eco.v
+	$(FLOW_ENV) python3 scripts/scan_shift.py --netlist $(FLOW_STAGE_DIR)/7_eco.v --chains $(FLOW_STAGE_DIR)/spare_chains.txt
 
 pin-order: $(FLOW_STAGE_DIR)/7_eco.odb
 	$(FLOW_ENV) PIN_DB=$(FLOW_STAGE_DIR)/7_eco.odb openroad -exit -no_init scripts/pin_order.tcl
@@ -152,6 +161,12 @@ flow-check: place
 # Layout picture of the final database for the README
 picture: $(FLOW_STAGE_DIR)/7_eco.odb
 	$(FLOW_ENV) PICTURE_DB=$< PICTURE_PNG=runs/layout.png openroad -exit -no_init scripts/layout_picture.tcl
+
+# Layout picture with the spare cell islands marked
+spare-picture: $(FLOW_STAGE_DIR)/7_eco.odb
+	awk '!/^#/ {print $$3}' $(FLOW_STAGE_DIR)/reports/spare_cells.txt > $(FLOW_STAGE_DIR)/reports/spare_marked.txt
+	$(FLOW_ENV) PICTURE_DB=$< PICTURE_MARK=$(FLOW_STAGE_DIR)/reports/spare_marked.txt PICTURE_PNG=runs/layout_spares.png \
+	  openroad -exit -no_init scripts/layout_picture.tcl
 
 final-vt-mix: $(FLOW_STAGE_DIR)/7_eco.odb
 	$(FLOW_ENV) VT_INPUT=$< openroad -exit -no_init scripts/vt_mix.tcl

@@ -106,7 +106,7 @@ $(HANDOFF_DIR)/prec_slice.pins: scripts/pin_order.tcl $(HANDOFF_DB)
 	@grep -E "^pin_order: (return|.* pins in)" $(HANDOFF_LOGS)/pins.log
 
 # Hash each stage's result and each view, to compare two builds of one commit
-FLOW_RESULTS := prec_slice.v 2_floorplan.odb 3_scan.odb 4_place.odb 5_1_cts.odb 5_cts.odb 5_groute.odb 5_route.odb \
+FLOW_RESULTS := prec_slice.v 2_floorplan.odb 3_scan.odb 4_place.odb 4_spare.odb 5_1_cts.odb 5_cts.odb 5_groute.odb 5_route.odb \
   6_final.odb 6_final.def 7_1_eco.odb 7_1_eco.def 7_eco.odb 7_eco.def 7_eco.v 7_eco.gds
 
 .PHONY: stage-hashes

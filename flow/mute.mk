@@ -34,7 +34,7 @@ MUTE_PLACED := $(MUTE_STAGE_DIR)/8_1_mute.odb
 MUTE_DB := $(MUTE_STAGE_DIR)/8_mute.odb
 MUTE_GDS := $(MUTE_STAGE_DIR)/8_mute.gds
 MUTE_ENV := $(FLOW_ENV) MUTE_START=$(MUTE_START) MUTE_EDITS=$(MUTE_STAGE_DIR)/eco_edits.tcl MUTE_PLACED=$(MUTE_PLACED) MUTE_OUT=$(MUTE_DB) \
-  MUTE_CHAINS_IN=$(FLOW_STAGE_DIR)/scan_chains.txt MUTE_CHAINS_OUT=$(MUTE_STAGE_DIR)/scan_chains.txt
+  MUTE_CHAINS_IN=$(FLOW_STAGE_DIR)/spare_chains.txt MUTE_CHAINS_OUT=$(MUTE_STAGE_DIR)/scan_chains.txt
 
 .PHONY: mute-patch mute-eco mute-gds
 
@@ -48,7 +48,7 @@ mute-eco: mute-patch
 mute-gds: mute-eco
 	@$(MAKE) --no-print-directory $(MUTE_GDS)
 
-$(FLOW_STAGE_DIR)/7_eco.v $(FLOW_STAGE_DIR)/scan_chains.txt: $(FLOW_STAGE_DIR)/7_eco.odb
+$(FLOW_STAGE_DIR)/7_eco.v: $(FLOW_STAGE_DIR)/7_eco.odb
 	@test -f $@
 
 # The ECO database is the block that ships
@@ -60,13 +60,13 @@ $(MUTE_STAGE_DIR)/eco_edits.tcl: $(FLOW_STAMP_DIR)/mute_patch
 	python3 flow/eco_patch.py --old $(FLOW_STAGE_DIR)/prec_slice.v --new $(MUTE_STAGE_DIR)/prec_slice.v \
 	  --layout $(FLOW_STAGE_DIR)/7_eco.v --edits $@ --report $(MUTE_STAGE_DIR)/eco_patch.txt
 
-$(eval $(call flow_stamp,mute_eco,$(MUTE_STAGE_DIR)/eco_edits.tcl $(MUTE_START) $(FLOW_STAGE_DIR)/scan_chains.txt flow/eco_mute.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
+$(eval $(call flow_stamp,mute_eco,$(MUTE_STAGE_DIR)/eco_edits.tcl $(MUTE_START) $(FLOW_STAGE_DIR)/spare_chains.txt flow/eco_mute.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
 $(MUTE_PLACED): $(FLOW_STAMP_DIR)/mute_eco
 	$(MUTE_ENV) /usr/bin/time -f "eco_mute: %e s" $(OPENROAD_RUN) flow/eco_mute.tcl > $(MUTE_STAGE_DIR)/eco_mute.log 2>&1 || \
 	  (grep -v STA-1212 $(MUTE_STAGE_DIR)/eco_mute.log | grep -v "^\[INFO" | tail -30; exit 1)
 	@grep -E "^eco_mute:" $(MUTE_STAGE_DIR)/eco_mute.log | grep -v -E " in scan chain | leaf of "
 
-$(eval $(call flow_stamp,mute_route,$(MUTE_PLACED) flow/eco_mute_route.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
+$(eval $(call flow_stamp,mute_route,$(MUTE_PLACED) flow/eco_mute_route.tcl flow/eco_route.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
 $(MUTE_DB): $(FLOW_STAMP_DIR)/mute_route
 	$(MUTE_ENV) /usr/bin/time -f "eco_mute_route: %e s" $(OPENROAD_RUN) flow/eco_mute_route.tcl > $(MUTE_STAGE_DIR)/eco_mute_route.log 2>&1 || \
 	  (grep -v STA-1212 $(MUTE_STAGE_DIR)/eco_mute_route.log | grep -v "^\[INFO" | tail -30; exit 1)

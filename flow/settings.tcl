@@ -109,6 +109,23 @@ set place_density 0.60
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *DC_ASAP7*}
 set slow_corner SS
 
+# Spare cells
+# Islands on a 19 um grid over the free rows, plus one beside the read data register and one beside the output
+# merge. Inputs of OR-type gates are tied high and the rest low, so that both tie cells carry loads.
+set spare_pitch 19.0
+set spare_corridor_margin 2.0
+set spare_search_rows 40
+set spare_regs_anchor {s_axi_rdata*}
+set spare_merge_anchor {u_out.*}
+set spare_flops_per_island 2
+set spare_axi_flops 4
+set spare_gates {
+  NAND2x1_ASAP7_75t_R L NAND2x1_ASAP7_75t_R L NOR2x1_ASAP7_75t_R H NOR2x1_ASAP7_75t_R H
+  INVx1_ASAP7_75t_R L INVx1_ASAP7_75t_R L BUFx2_ASAP7_75t_R L XOR2x1_ASAP7_75t_R L
+  AO21x1_ASAP7_75t_R L AOI21x1_ASAP7_75t_R L OA21x2_ASAP7_75t_R H OAI21x1_ASAP7_75t_R H
+  AO22x1_ASAP7_75t_R L AOI22x1_ASAP7_75t_R L OA22x2_ASAP7_75t_R H OAI22x1_ASAP7_75t_R H
+}
+
 # Clock tree
 # Every register is three cells under the trunk: a group buffer or the gate over gates, a branch buffer or a gate,
 # and a leaf buffer. Sizes are counts of loads, spans the width plus height of their box in um.

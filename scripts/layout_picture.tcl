@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     lappend macros [box_text [$inst getBBox]]
-  } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+  } elseif {[$inst getPlacementStatus] eq "FIRM" && ![string match spare_* [$inst getName]]} {
     lappend stations [box_text [$inst getBBox]]
   } elseif {![string match FILLER* $name] && ![string match TAPCELL* $name]} {
     lappend cells [box_text [$inst getBBox]]

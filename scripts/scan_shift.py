@@ -53,13 +53,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage-dir", default=os.environ.get("STAGE_DIR", "build/flow/lanes1"))
     parser.add_argument("--netlist", help="default: 6_final.v in the stage folder")
+    parser.add_argument("--chains", help="chain order, default: scan_chains.txt in the stage folder")
     parser.add_argument("--work", help="scratch folder, default: scan_shift in the stage folder")
     parser.add_argument("--break-chain", type=int, help="hold one SI in the middle of this chain at 0")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
     netlist = arguments.netlist or os.path.join(arguments.stage_dir, "6_final.v")
-    chain_file = os.path.join(arguments.stage_dir, "scan_chains.txt")
+    chain_file = arguments.chains or os.path.join(arguments.stage_dir, "scan_chains.txt")
     work = arguments.work or os.path.join(arguments.stage_dir, "scan_shift")
     cell_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
     for path in (netlist, chain_file, cell_dir):
