@@ -6,8 +6,9 @@ THREADS ?= 4
 BUILD := build
 SIGNOFF_CFG := signoff/prec_slice.toml
 MUTE_CFG := signoff/prec_slice_mute.toml
+SATSEEN_CFG := signoff/prec_slice_satseen.toml
 
-.PHONY: help test bench function mutants coverage early fourstate signoff clean mute-bench mute-function
+.PHONY: help test bench function mutants coverage early fourstate signoff clean mute-bench mute-function satseen-bench satseen-function
 
 help:
 	@echo "make test        checks run on every landing (bench, coverage, mutants, flow to placement, early sign-off, floorplan)"
@@ -15,11 +16,14 @@ help:
 	@echo "make synth | floorplan | place    flow stages"
 	@echo "make mute-bench  sign-off lock, design and bench checks of the ECO level (patched copy)"
 	@echo "make mute-gds    patch, ECO on the released routed database, and its GDS"
-	@echo "make signoff     full rebuild to GDS, the ECO, sign-off of both levels and the project's checks of both layouts"
-	@echo "make handoff     hand-off views of the ECO layout into build/handoff (make handoff-views copies the committed ones)"
+	@echo "make satseen-bench  sign-off lock, design and bench checks of the metal-only ECO level (patched copy)"
+	@echo "make satseen-gds    both patches, the metal-only ECO on the beam mute's routed database, and its GDS"
+	@echo "make signoff     full rebuild to GDS, both ECOs, sign-off of the three levels and the project's checks of each layout"
+	@echo "make handoff     hand-off views of the metal-only ECO layout into build/handoff (make handoff-views copies the committed ones)"
 
 -include flow/flow.mk
 -include flow/mute.mk
+-include flow/satseen.mk
 -include flow/handoff.mk
 
 # Function
@@ -38,6 +42,13 @@ mute-bench: mute-src
 mute-function: mute-src
 	signoff run $(MUTE_CFG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/mute_function
 
+# Metal-only ECO level: lock, design and bench of its patched copy
+satseen-bench: satseen-src
+	signoff run $(SATSEEN_CFG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/satseen_bench
+
+satseen-function: satseen-src
+	signoff run $(SATSEEN_CFG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/satseen_function
+
 mutants:
 	signoff run $(SIGNOFF_CFG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
@@ -51,29 +62,33 @@ fourstate:
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(FLOW_STAGE_DIR)/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Full rebuild to GDS, hand-off views, sign-off and the project's own checks of the final layout
+# Full rebuild to GDS, hand-off views, sign-off and the project's own checks of the final layouts
 # SIGNOFF_ARGS passes options such as --record or --release to the sign-off run.
-# The released block and its ECO are signed off as two levels, prec_slice and prec_slice_mute, side by side.
-signoff: gds final mute-gds
+# The frozen design and its two ECOs are signed off as three levels side by side.
+signoff: gds final mute-gds satseen-gds
 	@$(MAKE) --no-print-directory handoff
 	@failed=0; \
 	mkdir -p $(BUILD)/signoff; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/prec_slice $(SIGNOFF_ARGS) > $(BUILD)/signoff/prec_slice.log 2>&1 & frozen=$$!; \
-	signoff run $(MUTE_CFG) -j $(THREADS) --out $(BUILD)/signoff/prec_slice_mute $(SIGNOFF_ARGS) > $(BUILD)/signoff/prec_slice_mute.log 2>&1 & mute=$$!; \
-	for check in clock-report scan-shift pin-order flow-check final-vt-mix bus-plan fourstate $(MUTE_CHECKS); do \
+	pids=""; \
+	for level in prec_slice prec_slice_mute prec_slice_satseen; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level $(SIGNOFF_ARGS) > $(BUILD)/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for check in clock-report scan-shift pin-order flow-check final-vt-mix bus-plan fourstate $(MUTE_CHECKS) $(SATSEEN_CHECKS); do \
 	  echo "make signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; failed=1; }; \
 	done; \
-	wait $$frozen || failed=1; \
-	cat $(BUILD)/signoff/prec_slice.log; \
-	wait $$mute || failed=1; \
-	cat $(BUILD)/signoff/prec_slice_mute.log; \
+	for pid in $$pids; do \
+	  wait $$pid || failed=1; \
+	done; \
+	for level in prec_slice prec_slice_mute prec_slice_satseen; do \
+	  cat $(BUILD)/signoff/$$level.log; \
+	done; \
 	exit $$failed
 
 # Checks run on every landing
 # With make -j, the sign-off run of the bench goes on beside the flow to placement.
-test: function fourstate early flow-check mute-bench
-	@echo "landing checks: 6 passed, 0 failed"
+test: function fourstate early flow-check mute-bench satseen-bench
+	@echo "landing checks: 7 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*

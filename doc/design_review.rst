@@ -427,3 +427,215 @@ each case. ECO9 was found later, in the ECO's own timing report.
        are the same at every edge.
      - Sign-off slack of the ECO level; every bench run, ``test=mute``
        included, on the patched RTL and on the ECO netlist.
+
+ECO 2 review: saturation flag and metal revision
+------------------------------------------------
+
+The second change after layout freeze is metal-only. It adds STATUS[16]
+SAT_SEEN, a sticky flag set by each output that SAT_COUNT counts, and
+CONFIG[19:16] METAL_REV, which reads 1 on prec_slice_satseen and 0 on the
+earlier levels. SAT_SEEN is a core_clk flop that loads (SAT_SEEN or the
+counter's registered sat event) and not (core reset or clear), so it changes at
+the edges where SAT_COUNT changes. Its plan was worked through cycle by cycle
+on the beam-mute RTL before the patch was written.
+
+Edges are core_clk edges. A is the edge that accepts a CLEAR_COUNTERS write,
+always an axi_clk edge, and T is the edge that transfers a saturated output.
+E1 and R1 are the first edges after core_rst_n falls and after it rises. Xn and
+XRn are the nth axi_clk edges after axi_rst_n falls and after it rises. In the
+RTL the sat event register loads at T and SAT_COUNT counts at T + 1. The clear
+register is high from A + 1 to A + 2, so the counters clear at A + 2. The core
+ready and valid outputs fall at E4, the core logic resets at E5 and runs again
+from R5. The AXI outputs fall at X4, the AXI registers reset at X5, and the
+first read after an AXI reset is accepted at XR6 at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - to be covered by
+   * - ECO10
+     - The clear's edge is not written down. A saturated output transferred
+       at A + 1 is lost from both SAT_COUNT and SAT_SEEN, and one at A + 2
+       sets both. The interface specification says only that CLEAR_COUNTERS
+       acts within 4 core cycles, and the bench's counter model clears at A
+       and counts at the transfer edge. For the output at A + 1 it expects
+       SAT_COUNT = 1 where the RTL gives 0, and a SAT_SEEN model built the
+       same way would expect 1.
+     - medium
+     - The interface specification states that the clear takes effect at
+       A + 2, that an output transferred at A + 1 or earlier is not counted
+       after the clear, and that one transferred at A + 2 or later is
+       counted and sets SAT_SEEN. The bench models SAT_COUNT and SAT_SEEN by
+       that rule. SAT_SEEN sets at T + 1, the edge where SAT_COUNT counts.
+     - ``test=satseen``, clear edge: one saturated output at each of A - 1
+       to A + 4, with SAT_SEEN 0 and 1 before the write. SAT_COUNT and
+       STATUS[16] read 0 and 0 for A - 1 to A + 1, and 1 and 1 for A + 2 to
+       A + 4.
+   * - ECO11
+     - Two bench checks pin the old fields. check_status fails when
+       STATUS[31:16] is not 0, and ``test=axi`` expects CONFIG to read
+       {20'h0, 8, 0, LANES} before and after a write. On prec_slice_satseen
+       the last STATUS check of ``test=sat`` reads bit 16 set, and both
+       CONFIG checks read 0x00010801 with one lane, so a correct patch fails.
+     - medium
+     - The bench of prec_slice_satseen expects CONFIG[19:16] = 1 and the
+       other CONFIG bits as before. check_status expects bit 16 from the
+       bench's SAT_SEEN model and bits 31:17 at 0. The benches of the
+       earlier levels keep their CONFIG check, which reads
+       METAL_REV = 0 there.
+     - ``test=axi``: CONFIG reads 0x00010801 with one lane (0x00010802 with
+       two), also after a write of 0x000F0000 to 0x004, which answers OKAY.
+       ``test=sat``: STATUS[16] = 1 and SAT_COUNT above 0 after the
+       saturated frames. Both are seen to fail once against the RTL of
+       prec_slice_mute.
+   * - ECO12
+     - The reset table contradicts the plan. The interface specification
+       says that axi_rst_n restores every AXI register to its reset value
+       and gives STATUS a reset value of 0, so a bench taken from it expects
+       STATUS[16] = 0 after an AXI reset. The plan leaves SAT_SEEN through
+       axi_rst_n, as the RTL leaves the counters, and the read accepted at
+       XR6 returns 1. STATUS[16] and CONFIG[19:16] are missing from the
+       register table.
+     - low
+     - The interface specification lists STATUS[16] SAT_SEEN with its set,
+       clear and reset rules, and CONFIG[19:16] METAL_REV with its value on
+       each level. Its reset table says that axi_rst_n leaves STATUS and the
+       counters, which only core_rst_n and CLEAR_COUNTERS clear.
+     - ``test=satseen``, AXI reset: SAT_SEEN = 1 and SAT_COUNT = n before
+       axi_rst_n pulses. The read accepted at XR6 returns STATUS[16] = 1, and
+       SAT_COUNT reads at least n.
+   * - ECO13
+     - The read path is sized for setup only. On the routed ECO 1 database
+       at FF, a core_clk path into s_axi_rdata carries 58 ps of inter-clock
+       hold uncertainty and needs about 92 to 98 ps from the launching
+       flop's clock pin to D. The worst such path has 4.6 ps of hold slack
+       with a hold buffer in it (u_regs count bit 31 to s_axi_rdata[15]). A
+       spare flop beside the read data register, with about 40 ps from clock
+       to QN and one or two gates into bit 16's cone, is an estimated 15 to
+       35 ps short, and the ECO cannot take the flow's hold buffers. Setup
+       has room, since SAT_COUNT bit 0 meets the axi_clk edge 1 ns after its
+       launch with 478 ps of slack at SS.
+     - medium
+     - The path from SAT_SEEN's flop to s_axi_rdata[16] meets hold at FF
+       with the 58 ps uncertainty, with the island's buffer and gates used
+       as delay where needed, or with the flop taken from an island farther
+       away. The ECO's hold pass judges it like the other paths.
+     - Sign-off hold at FF of prec_slice_satseen, with the path from
+       SAT_SEEN to s_axi_rdata[16] at 0 ps slack or more. ``test=satseen``
+       on the ECO netlist: a STATUS read accepted at T + 1 returns
+       STATUS[16] = 0, and the next read returns 1.
+
+These cases hold on the RTL as it stands with the planned flag. They are
+listed with their expected results for the bench of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - case
+     - stimulus
+     - expected
+   * - flag and count
+     - any traffic, clears and resets after the first core reset
+     - SAT_SEEN equals (SAT_COUNT not 0) at every core_clk edge
+   * - muted output
+     - BEAM_MUTE bit b set, a saturated output of beam b that enters the
+       output register 2 or more edges after the write's A
+     - not counted, SAT_SEEN stays 0
+   * - mute switch under back-pressure
+     - a saturated output of beam b waits in the output register while bit
+       b is set, then leaves
+     - counted, and SAT_SEEN = 1. A muted output held across an unmute is
+       not counted.
+   * - output phase
+     - one saturated output transferred at an axi_clk edge, another at a
+       core-only edge
+     - SAT_SEEN = 1 from T + 1 in both, SAT_COUNT = 1
+   * - read at the setting edge
+     - STATUS read accepted at T + 1
+     - STATUS[16] = 0 (SAT_COUNT read there gives 0), 1 at the next axi_clk
+       edge
+   * - core reset in traffic
+     - saturated outputs on consecutive edges, core_rst_n pulses
+     - outputs at E1 to E3 are counted at E2 to E4, the one at E4 meets the
+       reset at E5, and both clear at E5. No output leaves from E5 until a
+       new vector is precoded.
+   * - reads around a core reset
+     - STATUS or SAT_COUNT read accepted at each axi_clk edge from E2 to E8
+     - a read accepted at E5 or earlier returns the values held before E5,
+       and one accepted at E6 or later returns 0 and 0, the first read from
+       R5 on included
+   * - AXI reset in traffic
+     - axi_rst_n pulses while saturated outputs of a muted beam leave on
+       consecutive edges, CLEAR_COUNTERS accepted at X4
+     - the clear is lost from both, BEAM_MUTE clears at X5, outputs from
+       X5 + 3 are counted and set SAT_SEEN while the AXI side is in reset
+   * - CONFIG
+     - read CONFIG, write 0x000F0000 to 0x004, read again
+     - 0x00010801 with one lane both times, OKAY
+   * - writes that do not clear
+     - write 0x00010000 and 0 to STATUS, CMD with bit 0 and WSTRB[0] clear
+     - OKAY, SAT_SEEN and SAT_COUNT unchanged
+
+Release 1.2 plan review: spare cells and the metal-only revision
+----------------------------------------------------------------
+
+The plan for release 1.2 (spare cells in the base layout, the beam mute
+applied again on it, and SAT_SEEN and METAL_REV as a metal-only change) was
+reviewed before any of it was built. One serious and three minor faults were
+found, and the plan was changed before the flow and the patch were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - LC1
+     - SAT_COUNT counts a registered event one edge after the transfer. A
+       saturated output transferred at the edge where CLEAR_COUNTERS takes
+       effect is counted, while a flag set at the transfer with the clear
+       winning stays 0. A set path from out_merge would also start at
+       prec_out_ready (500 ps input delay) and load the cone of the worst
+       setup path, which a metal-only change cannot buffer.
+     - serious
+     - SAT_SEEN is set from the counter's registered event flop, with next
+       state (flag or event) and not (core reset or clear), and its flop is
+       taken from an island beside axi_regs and the status counters.
+     - the bench's clear-edge cases of ECO10, and the ECO level's setup at
+       SS (runs/eco_satseen.rst)
+   * - LC2
+     - Read data bits 18, 19, 21 and 23 to 31 have no flop, and 20, 22, 28
+       and 30 are copies of bit 17's. A later METAL_REV of 2 or 4 needs a new
+       axi_clk flop, and one axi_clk spare per island would not be where it
+       is needed.
+     - minor
+     - Four axi_clk spare flops sit in the island beside the read data
+       register, and each later read data bit costs one.
+     - the spare-cell table of doc/plan.rst (Spare cells) and
+       runs/spare_cells.rst, and the spares left after the metal-only ECO
+       (runs/eco_satseen.rst)
+   * - LC3
+     - Placement runs repair_tie_fanout after global placement, which would
+       give each of the 43 tied pins of an island its own tie cell, about
+       1,900 extra cells over the die.
+     - minor
+     - The islands are added after placement's tie and design repair, and
+       their tie cells and tie nets are dont_touch. Tie cells count in the
+       budget.
+     - the count by type in runs/spare_cells.rst (47 TIEHIx1, 47 TIELOx1)
+   * - LC4
+     - A 25 um grid over the standard-cell rows gives about 25 islands,
+       about 500 cells at 20 an island, well short of the budget.
+     - minor
+     - The budget and the grid are derived in doc/plan.rst (Spare cells): 45
+       islands on a 19 um grid plus two beside axi_regs and out_merge.
+     - the island map and count in runs/spare_cells.rst

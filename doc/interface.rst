@@ -220,10 +220,10 @@ An address not in the table gets SLVERR, and reads of it return 0.
 address   name             type   reset        fields
 ========  ===============  =====  ===========  ==============================================
 0x000     ID               RO     0x50524543   constant
-0x004     CONFIG           RO     LANES        [3:0] LANES, [11:8] beams (8)
+0x004     CONFIG           RO     see below    [3:0] LANES, [11:8] beams (8), [19:16] METAL_REV
 0x008     CMD              WO     0            [0] CLEAR_COUNTERS, reads 0
 0x00C     ALPHA            RW     0x00000000   [15:0] common regularization, Q0.16
-0x010     STATUS           RO     0            see below
+0x010     STATUS           RO     see below    see below
 0x014     SETS_DONE        RO     0            [15:0] sets made ready
 0x018     SETS_BAD         RO     0            [15:0] malformed sets rejected
 0x01C     SETS_STALE       RO     0            [15:0] sets outside the frame window
@@ -241,7 +241,13 @@ STATUS: [7:0] frame count N, [9:8] state of set A, [11:10] state of set B
 (0 free, 1 writing, 2 ready, 3 active; a replaced set that vectors in a lane
 still read shows 3 until it is free), [12] engine busy, [13] ingest
 buffer 0 full, [14] ingest buffer 1 full, [15] ingest discarding after a core
-reset.
+reset, [16] SAT_SEEN on prec_slice_satseen. Bits [31:17] read 0, and so does
+bit 16 on prec_slice and prec_slice_mute. After a core reset and until the
+flush word, STATUS reads 0x00008000 with SAT_SEEN clear.
+
+CONFIG reads 0x00000800 | LANES on prec_slice and prec_slice_mute, and
+0x00010800 | LANES on prec_slice_satseen, whose METAL_REV is 1. METAL_REV
+counts the metal-only revisions of the block and is 0 on the earlier levels.
 
 The regularization of group g is ALPHA + ALPHA_G, a 17-bit value in units of
 2**-16. A group whose ENABLE is 0 gets no coefficients.
@@ -249,9 +255,14 @@ The regularization of group g is ALPHA + ALPHA_G, a 17-bit value in units of
 PIVOT_CLAMPS counts the pivots raised to the floor in every record that the
 engine factorizes, a replaced duplicate included. Disabled records are not
 factorized. The counters are 16 bits and stop at 0xFFFF. Core reset and CLEAR_COUNTERS
-clear them. A count that falls in the cycle where the clear takes effect is
-lost. CLEAR_COUNTERS acts once for each write with bit 0 set and WSTRB[0] set,
-within 4 core cycles of the write's acceptance.
+clear them. CLEAR_COUNTERS acts once for each write with bit 0 set and
+WSTRB[0] set. Let A be the core_clk edge that accepts the write, which is
+always an edge where axi_clk rises. The counters clear at edge A + 2, and a
+count that falls at that edge is lost. A counter counts each event one edge
+after the event, so SAT_COUNT counts an output transferred at edge T at
+T + 1. An output transferred at A + 1 or earlier is therefore not counted
+after the clear, and one transferred at A + 2 or later is. A read accepted at
+A + 2 or earlier returns the count from before the clear.
 
 Beam mute
 ---------
@@ -318,12 +329,15 @@ reset       minimum length    what it does
 ==========  ================  ==================================================
 core_rst_n  4 core_clk        clears the stream buffers, lanes, output FIFO,
             cycles            both coefficient sets (free), the frame count, the
-                              counters and the ingest buffers, and starts the
-                              ingest discard. AXI registers keep their values.
-axi_rst_n   4 axi_clk         restores every AXI register to its reset value
-            cycles (8 ns)     and abandons any AXI transfer in flight. The core
-                              keeps running. New values reach the coefficients
-                              from the next record the engine factorizes.
+                              counters, SAT_SEEN and the ingest buffers, and
+                              starts the ingest discard. AXI registers keep
+                              their values.
+axi_rst_n   4 axi_clk         restores ALPHA, BEAM_MUTE and the GROUP registers
+            cycles (8 ns)     to their reset values and abandons any AXI
+                              transfer in flight. The core keeps running, and
+                              STATUS with SAT_SEEN and the counters keep their
+                              values. New values reach the coefficients from
+                              the next record the engine factorizes.
 ==========  ================  ==================================================
 
 Both resets are asynchronous at the ports and may be asserted alone or

@@ -829,6 +829,48 @@ master back. The route script routes the touched nets again. When a start pin
 loses its access point it unroutes that net and runs the router again. It fails on any DRC marker
 and on any setup, hold, slew or capacitance violation in either mode.
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Level prec_slice_satseen is prec_slice_mute's routed database with STATUS[16]
+SAT_SEEN and CONFIG[19:16] METAL_REV made on spare cells, with wires changed
+only. eco/beam_mute.patch and then eco/sat_seen.patch are applied to a copy
+under build/satseen/src, which the same synthesis script maps.
+
+=============  ==========================  ===================================================
+stage          scripts                     result
+=============  ==========================  ===================================================
+satseen-synth  synth.tcl                   prec_slice.v of the patched copy
+satseen-patch  eco_patch.py,               eco_edits.tcl: the cell-level patch, then
+               eco_spares.py               spare_edits.tcl: the patch on spare cell types
+satseen-eco    eco_satseen.tcl             9_1_satseen.odb: spares connected, touched nets
+                                           unrouted
+               eco_satseen_route.tcl       9_satseen.odb: routed and judged
+satseen-gds    gds.py                      9_satseen.gds
+=============  ==========================  ===================================================
+
+eco_patch.py compares the copy with the beam mute's synthesis and layout as
+for the first ECO. A register whose name differs only in Yosys's type suffix
+(s_axi_rdata[16] loses its synchronous clear) is matched by name, so that it
+keeps its flop and only its D input is rewired. eco_spares.py writes the
+copied gates as one module and maps it with Yosys and ABC onto the spare
+types only, at the slow corner. A new register must be a plain flop on an
+ungated clock, since the spare flops hang on ungated leaves.
+
+eco_satseen.tcl takes, for each register, the free spare flop of its clock
+nearest to the patch, and for each gate the free spare of its type nearest
+to the cells it connects to. A spare is free while its output is open (a
+spare flop while its D is on its island's tie net). It moves the pins from
+the tie nets to the patch's nets, clears and sets again the dont_touch of the
+spares and tie nets around each move, and unroutes the touched nets inside
+one incremental global route. It fails if any cell was added, removed, moved
+or resized. The route script routes only those nets, with every other wire
+and the fill in place, and fails on any DRC marker and on any setup, hold,
+slew or capacitance violation in either mode. Holding the other wires as
+special nets and splicing the result back was tried and was eight times
+quicker, but the router missed M3 corner spacing against the held wires
+(runs/eco_satseen.rst), so the plain incremental route is used.
+
 Repeatable build
 ~~~~~~~~~~~~~~~~
 

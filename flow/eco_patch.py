@@ -262,11 +262,23 @@ class Simulator:
         return evaluate(function, values, self.mask), []
 
 
-def match_flops(old, new):
+def match_flops(old, new, base_names=False):
     """Registers of the new netlist matched to the old by name, then by structure."""
     old_flops = {name for name in old.cells if old.kind(name) == "flop"}
     new_flops = {name for name in new.cells if new.kind(name) == "flop"}
     matched = {name: name for name in new_flops & old_flops}
+
+    # Match names that differ only in Yosys's register type suffix
+    # A register whose reset or enable logic changed keeps its place in the layout and takes its new next state.
+    if base_names:
+        def base(name):
+            return re.sub(r"\$_\w+_$", "", name)
+        old_by_base = defaultdict(list)
+        for name in sorted(old_flops - set(matched.values())):
+            old_by_base[base(name)].append(name)
+        for name in sorted(new_flops - set(matched)):
+            if len(old_by_base.get(base(name), [])) == 1:
+                matched[name] = old_by_base[base(name)][0]
     for _ in range(8):
         reverse = set(matched.values())
         old_left = sorted(old_flops - reverse)
@@ -303,6 +315,8 @@ def main():
     parser.add_argument("--new", required=True, help="netlist of the changed design")
     parser.add_argument("--layout", required=True, help="netlist written from the layout")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--match-base-names", action="store_true",
+                        help="match registers whose names differ only in the register type suffix")
     parser.add_argument("--edits", required=True, help="Tcl edit list to write")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -317,7 +331,7 @@ def main():
         if name not in old.inputs + old.outputs and not name.startswith("scan_"):
             fail("layout port %s is not in %s" % (name, arguments.old))
 
-    matched, added_flops, removed_flops = match_flops(old, new)
+    matched, added_flops, removed_flops = match_flops(old, new, arguments.match_base_names)
     renamed = sorted(name for name, target in matched.items() if name != target)
 
     # Evaluate both netlists with the old register names as inputs
@@ -489,7 +503,7 @@ def main():
             continue
         if pin == "CLK" or pin.startswith("clk"):
             fail("the clock of %s changed, which this ECO does not handle" % instance)
-        rewires.append((instance, pin, bit))
+        rewires.append((matched.get(instance, instance), pin, bit))
     for instance in new_flops:
         master, pins = new.cells[instance]
         for pin, bit in sorted(pins.items()):

@@ -51,10 +51,6 @@ mute-gds: mute-eco
 $(FLOW_STAGE_DIR)/7_eco.v: $(FLOW_STAGE_DIR)/7_eco.odb
 	@test -f $@
 
-# The ECO database is the block that ships
-HANDOFF_DB ?= $(MUTE_DB)
-HANDOFF_GDS ?= $(MUTE_GDS)
-
 $(eval $(call flow_stamp,mute_patch,$(MUTE_STAGE_DIR)/prec_slice.v $(FLOW_STAGE_DIR)/prec_slice.v $(FLOW_STAGE_DIR)/7_eco.v flow/eco_patch.py))
 $(MUTE_STAGE_DIR)/eco_edits.tcl: $(FLOW_STAMP_DIR)/mute_patch
 	python3 flow/eco_patch.py --old $(FLOW_STAGE_DIR)/prec_slice.v --new $(MUTE_STAGE_DIR)/prec_slice.v \

@@ -31,9 +31,20 @@ ECO 1 run 4          2e0e68f  ECO route,      +26.4     0         +7.6      n/a 
                               sign-off
 release 1.1          0431ae0  clean build,    +2.8      0         +4.4      0         0      51.2%                release.rst,
                               both levels                                                                         eco_mute.rst
+spare cells          4c85fb3  development     +10.6     0         +3.9      0         0      51.4%                spare_cells.rst
+                              build, sign-off
+ECO 1 on the spares  4c85fb3  ECO route       n/a       n/a       n/a       n/a       0      n/a                  spare_cells.rst
+run 1                                         (23 slew misses)
+ECO 1 on the spares  4c85fb3  ECO route,      +10.6     0         +4.3      n/a       0      51.6%                spare_cells.rst
+run 2                         sign-off
+ECO 2 run 1          (work    ECO route,      +10.6     0         -9.3      n/a       0      51.6%                eco_satseen.rst
+                     tree)    sign-off slack
+ECO 2 run 2          (work    ECO route,      +10.6     0         +4.1      n/a       0      51.6%                eco_satseen.rst
+                     tree)    sign-off
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
-The synthesis runs that found why builds differed: repeatable_build.rst. The
+The spare-cell and ECO 2 rows are development builds judged by sign-off, with
+its slack. The synthesis runs that found why builds differed: repeatable_build.rst. The
 ECO runs' slack is the route script's own judgement on its extraction, without
 sign-off's derates; hold there is at the fast corner in func.
 

@@ -1,0 +1,62 @@
+# prec_slice_satseen routing and judgement of the metal-only ECO
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/netlist.tcl
+set_thread_count $thread_count
+
+set out $::env(SATSEEN_OUT)
+set report_dir [file dirname $out]/reports
+set eco_name satseen
+set start [clock seconds]
+read_db $::env(SATSEEN_PLACED)
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+source [file dirname [info script]]/eco_route.tcl
+
+# Route the touched nets, with fill and every cell in place
+set markers [route_clean]
+puts "eco_satseen_route: routed after [expr {[clock seconds] - $start}] s, $markers DRC markers"
+
+# Save
+set physical {TAPCELL_ASAP7_75t_R}
+lappend physical {*}[filler_masters]
+set base [file rootname $out]
+write_db $out
+write_def $base.def
+write_verilog -remove_cells $physical $base.v
+puts "eco_satseen_route: saved $out, $base.def and $base.v"
+
+# Judge both modes, then each mode and corner in a session of its own
+# With both corners in one session the fast corner took slow clock latency, which hid a 9 ps hold miss from core_clk
+# into axi_clk that sign-off, one corner at a time, reports.
+set left [judge $base]
+foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+  foreach corner {SS TT FF} {
+    set failed [catch {exec env JUDGE_CORNER=$corner JUDGE_MODE=$mode JUDGE_DB=$out JUDGE_SPEF=$base.spef JUDGE_SDC=$sdc \
+      JUDGE_REPORT=$report_dir/satseen_${mode}_$corner.txt openroad -exit -no_init -threads $thread_count \
+      [file dirname [info script]]/eco_judge.tcl 2>@1} output]
+    set found 0
+    foreach line [regexp -all -inline -line {^eco_judge: .*$} $output] {
+      puts $line
+      if {[regexp {^eco_judge: left: (.*)$} $line -> item]} {
+        lappend left $item
+        incr found
+      }
+    }
+    set judged [regexp -all -line {^eco_judge: .* worst (setup|hold) } $output]
+    if {($failed && !$found) || $judged != 2} {
+      lappend left "$mode $corner: the judgement session stopped"
+    }
+  }
+}
+foreach item $left {
+  puts "eco_satseen_route: left: $item"
+}
+puts "eco_satseen_route: done in [expr {[clock seconds] - $start}] s"
+if {$markers || [llength $left]} {
+  puts "eco_satseen_route: FAIL, $markers DRC markers and [llength $left] timing or electrical violations"
+  exit 1
+}
+puts "eco_satseen_route: no DRC marker, setup, hold, slew or capacitance violation left"

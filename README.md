@@ -31,6 +31,20 @@ SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, levels, faults
 runs/release.rst records this build, what changed in 1.1 and the earlier
 releases, and runs/eco_mute.rst records how the ECO is built and what it gave.
 
+Release 1.2 is in progress on main and is not released yet. It adds 944 spare
+cells in 47 islands to the base layout (runs/spare_cells.rst), applies the
+beam mute again on the new base by its own scripts, and makes the first
+metal-only change on the spares as a third level, prec_slice_satseen:
+STATUS[16] SAT_SEEN and CONFIG[19:16] METAL_REV (doc/interface.rst,
+runs/eco_satseen.rst). The hand-off views in views/ now come from
+prec_slice_satseen. On a development build, prec_slice gave `SIGNOFF PASS
+prec_slice: 29 passed`, prec_slice_mute passed 30 checks and failed only
+record, whose figures moved with the new base (start nets routed again 540
+against 571) and are recorded by the release build, and prec_slice_satseen
+passed every layout check (frozen base layers, 16 nets routed again, slack,
+DRC, LVS) and its bench (16 of 16). The two clean builds and the release runs
+are still to come, so the table below still gives release 1.1's figures.
+
 ## Targets and results
 
 Every result comes from the release build of 0431ae0 (LANES = 1), from the
@@ -67,14 +81,27 @@ Liberty view and the specification's full-load estimate, so it is pessimistic
 - The ECO level's bench runs the return-link scenario inside the resets run
   (`+test=resets,rtn`) to fit sign-off's twelve runs, so its random stimulus
   differs from the frozen bench's rtn run.
-- The relaxed bus-plan rule (one gate after the register on precoded out) was
-  seen to fail only in its plain form, on the ECO layout. A gate fed from a
-  register outside the unit was not tried.
-- The mute run's check of the axi_rst_n window is loose. It accepts the
-  cleared mask from E1 + 2, while the RTL clears at E1 + 10. Rate and latency
-  are not measured with a mask set. Only one mutant of the mute logic was
-  drawn (the register's write enable, caught), and hand-made faulty copies
-  (runs/beam_mute_patch.rst) stand in for the rest.
+- The relaxed bus-plan rule (one gate after the register on precoded out)
+  fails a gate fed from a register outside out_merge (a sign-off fault), but
+  it accepts a gate fed from any out_merge register, such as the mask flop
+  mute_core_q, not only from the output register and muted_q.
+- Release 1.2's metal-only level runs its new cases in the sat run
+  (`+test=sat,satseen`). Only the sat, satseen, cross and mute runs saturate,
+  so a core reset with SAT_SEEN set is tested only in test=satseen, and no
+  test writes CLEAR_COUNTERS in the first three axi_clk edges of an AXI
+  reset.
+- The metal-only ECO routes for about ten minutes however small the change,
+  since the router redoes pin access and two passes over the whole die. A
+  quicker route that held the other nets as special wires broke M3 corner
+  spacing (runs/eco_satseen.rst).
+- The beam mute ECO's own route judgement times both corners in one session,
+  which hid a 9 ps hold miss on the metal-only level. The metal-only ECO now
+  also judges each corner alone, as sign-off does. The beam mute's judgement
+  was left as it is, and sign-off found no miss there.
+- Sign-off drew one mutant of the mute logic (the register's write enable,
+  caught). Nine faults of the mute logic now run in sign-off's faults check
+  (runs/beam_mute_patch.rst). Every axi_rst_n fall in the bench lies away from
+  an axi_clk edge, so a fall close to an edge is not tested.
 - The macros are abstract models (fakeram, fakeregfile) with only a typical
   timing view, so their power, the drop and slack through them are estimates.
 - Three mutants survive, analysed as not observable or allowed by the
@@ -96,14 +123,17 @@ Python 3, rsync and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` of prec_slice, the lock, design and bench checks of the ECO level, the four-state reset check, the flow through placement, the floorplan and Vt-mix checks, and `signoff run --early` on the placed database (run with `make -j 3`, as CI does) |
+| `make test` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` of prec_slice, the lock, design and bench checks of both ECO levels, the four-state reset check, the flow through placement, the floorplan and Vt-mix checks, and `signoff run --early` on the placed database (run with `make -j 3`, as CI does) |
 | `make bench`, `make mute-bench`, `make mute-function` | sign-off lock, design and bench checks of prec_slice, and of the ECO level (with coverage and mutants in mute-function) |
 | `make synth`, `make floorplan`, `make scan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make gds`, `make final` | flow stages, databases in build/flow/lanes1/, and a stage reruns when the content of its inputs changes |
 | `make mute-src`, `make mute-synth`, `make mute-patch`, `make mute-eco`, `make mute-gds` | the ECO: patched copy in build/mute/src, its synthesis, the cell-level patch, the ECO on the released database and its GDS, in build/mute/flow/lanes1 (`make mute-frozen` writes signoff/prec_slice_mute.frozen.toml from the cells that the ECO removed) |
-| `make signoff` | rebuild to GDS, apply the ECO, build the hand-off views, run the full sign-off of prec_slice and prec_slice_mute and the project's checks of both layouts (`SIGNOFF_ARGS=--record` or `--release` pass on) |
+| `make signoff` | rebuild to GDS, apply both ECOs, build the hand-off views, run the full sign-off of prec_slice, prec_slice_mute and prec_slice_satseen and the project's checks of each layout (`SIGNOFF_ARGS=--record` or `--release` pass on) |
 | `make clock-report`, `make scan-shift`, `make pin-order`, `make bus-plan`, `make final-vt-mix`, `make fourstate`, `make flow-check` | project checks of the final layout, the four-state reset simulation in Icarus, and the floorplan and Vt-mix checks on the placed database |
 | `make mute-clock-report`, `make mute-scan-shift`, `make mute-pin-order`, `make mute-bus-plan`, `make mute-vt-mix`, `make mute-fourstate` | the same checks of the ECO layout and RTL |
-| `make handoff` | hand-off views of the ECO database in build/handoff, and `make handoff-views` copies the committed ones into views/ |
+| `make spares`, `make spare-picture` | the spare cell islands on the placed database (4_spare.odb), and runs/layout_spares.png with them marked |
+| `make satseen-bench`, `make satseen-src`, `make satseen-synth`, `make satseen-patch`, `make satseen-eco`, `make satseen-gds`, `make satseen-picture` | the metal-only ECO: its bench, the copy with both patches in build/satseen/src, its synthesis, the patch mapped onto spare types, the ECO on the beam mute's routed database, its GDS, and runs/layout_satseen.png |
+| `make satseen-clock-report`, `make satseen-scan-shift`, `make satseen-pin-order`, `make satseen-bus-plan`, `make satseen-vt-mix`, `make satseen-fourstate` | the same checks of the metal-only layout and RTL |
+| `make handoff` | hand-off views of the metal-only ECO's database in build/handoff, and `make handoff-views` copies the committed ones into views/ |
 | `make stage-hashes` | the hash of each stage's result and of each view, to compare two builds |
 | `make picture`, `make mute-picture` | runs/layout.png from the final database, and runs/layout_mute.png with the ECO's added cells marked |
 | `python3 scripts/timing_record.py --title TEXT`, `python3 model/prec_model.py --selftest` | the timing record of a sign-off run (runs/timing.rst), and the reference model's self-test |
