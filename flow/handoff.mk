@@ -113,4 +113,5 @@ FLOW_RESULTS := prec_slice.v 2_floorplan.odb 3_scan.odb 4_place.odb 4_spare.odb 
 stage-hashes:
 	@cd $(FLOW_STAGE_DIR) && sha256sum $(FLOW_RESULTS)
 	@cd $(MUTE_STAGE_DIR) && sha256sum prec_slice.v eco_edits.tcl 8_1_mute.odb 8_mute.odb 8_mute.def 8_mute.v 8_mute.gds
+	@cd $(SATSEEN_STAGE_DIR) && sha256sum prec_slice.v eco_edits.tcl spare_edits.tcl 9_1_satseen.odb 9_satseen.odb 9_satseen.def 9_satseen.v 9_satseen.gds
 	@cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES))

@@ -97,6 +97,21 @@ which the router did not see. The plain incremental route also left every
 other net as it was in both trials (nets_rerouted 14 and 20), so the flow
 uses it.
 
+Sign-off
+--------
+
+The sign-off run of the development build ended::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for prec_slice_satseen: run once with --record, and commit it
+   SIGNOFF FAIL prec_slice_satseen (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+Every other check passed, among them frozen, goals, equiv (the ECO netlist
+against the synthesized copy), rtl, gatesim, bench, coverage, mutants,
+slack, electrical, drc, lvs, ir and rebuilt (the views in views/ from this
+level). The record row comes from the release build, which runs with
+--record.
+
 Timing
 ------
 

@@ -41,8 +41,9 @@ prec_slice_satseen. On a development build, prec_slice gave `SIGNOFF PASS
 prec_slice: 29 passed`, prec_slice_mute passed 30 checks and failed only
 record, whose figures moved with the new base (start nets routed again 540
 against 571) and are recorded by the release build, and prec_slice_satseen
-passed every layout check (frozen base layers, 16 nets routed again, slack,
-DRC, LVS) and its bench (16 of 16). The two clean builds and the release runs
+passed 30 checks (frozen base layers, 16 nets routed again, slack, DRC, LVS,
+bench, coverage, mutants and the rest) and failed only record, since
+runs/signoff.csv has no row for the new level until a run with --record. The two clean builds and the release runs
 are still to come, so the table below still gives release 1.1's figures.
 
 ## Targets and results
