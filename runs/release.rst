@@ -1,3 +1,80 @@
+Release 1.2 (in progress)
+=========================
+
+Release 1.2 adds spare cells to the base layout (runs/spare_cells.rst),
+applies the beam mute again on it, and makes the first metal-only change as
+a third level, prec_slice_satseen (runs/eco_satseen.rst). It is not released
+yet: the run with --record and the runs with --release are still to come.
+
+Two clean builds of 45b4ad5
+---------------------------
+
+Two clean clones of 45b4ad5, build A and build B, each with an empty build
+folder and an empty HOME, were started side by side. Build A runs ``make
+signoff THREADS=7 SIGNOFF_ARGS=--record``, build B ``make gds final mute-gds
+satseen-gds handoff``. Both finished the flow, both ECOs and the hand-off
+views in 89 minutes. Every stage result and every view is the same in both,
+and the same as in the development build whose sign-off runs the records of
+the spare cells and the metal-only ECO quote (first 16 hex digits of
+SHA-256):
+
+===================================  ================  ================  ================
+result (build/)                      build A           build B           development
+===================================  ================  ================  ================
+flow/lanes1/prec_slice.v             c24ea47ce7ef8e4d  same              same
+flow/lanes1/2_floorplan.odb          c8e5e516f53219fe  same              same
+flow/lanes1/3_scan.odb               abc3730681bd9c25  same              same
+flow/lanes1/4_place.odb              a35559071ef19ad0  same              same
+flow/lanes1/4_spare.odb              c6bf2eb0e5ed3c17  same              same
+flow/lanes1/5_1_cts.odb              31e53a46d0154227  same              same
+flow/lanes1/5_cts.odb                1f0693a70299a89c  same              same
+flow/lanes1/5_groute.odb             f6aca72c963f8f8a  same              same
+flow/lanes1/5_route.odb              304f04271075386e  same              same
+flow/lanes1/6_final.odb              91c670b7ff194105  same              same
+flow/lanes1/6_final.def              62fd1010f814474e  same              same
+flow/lanes1/7_1_eco.odb              a196c6113b715dc3  same              same
+flow/lanes1/7_eco.odb                a196c6113b715dc3  same              same
+flow/lanes1/7_eco.def                20b0692eed946300  same              same
+flow/lanes1/7_eco.v                  53d77f6f83000bca  same              same
+flow/lanes1/7_eco.gds                476972b3b2f91883  same              same
+mute/flow/lanes1/prec_slice.v        10108299aabfb17e  same              same
+mute/flow/lanes1/eco_edits.tcl       2860f52ad46a0e36  same              same
+mute/flow/lanes1/8_1_mute.odb        19b10756a6d176c6  same              same
+mute/flow/lanes1/8_mute.odb          356cb957b8e8c5b4  same              same
+mute/flow/lanes1/8_mute.def          edce7947f4ea518d  same              same
+mute/flow/lanes1/8_mute.v            512b5dbac34eceed  same              same
+mute/flow/lanes1/8_mute.gds          9ea1f217ef465aad  same              same
+satseen/flow/lanes1/prec_slice.v     9560446f1e49eaee  same              same
+satseen/flow/lanes1/eco_edits.tcl    1a5a256fd2d04306  same              same
+satseen/flow/lanes1/spare_edits.tcl  a6bfff64c97bda55  same              same
+satseen/flow/lanes1/9_1_satseen.odb  9f9cce12fbfefa2c  same              same
+satseen/flow/lanes1/9_satseen.odb    e5f1158568fd6f3d  same              same
+satseen/flow/lanes1/9_satseen.def    35d5bbf420c1d4d2  same              same
+satseen/flow/lanes1/9_satseen.v      ed821b93e8c255fd  same              same
+satseen/flow/lanes1/9_satseen.gds    ff1a04a7944233f3  same              same
+handoff/prec_slice.gds               ff1a04a7944233f3  same              same
+handoff/prec_slice.v                 ed821b93e8c255fd  same              same
+handoff/prec_slice.lef               2ca534af0f65fe30  same              same
+handoff/prec_slice.pins              f48b09dc5e63307b  same              same
+handoff/prec_slice_SS.lib            0c24b9aaf3c189a4  same              same
+handoff/prec_slice_TT.lib            1c2262fc4a964abb  same              same
+handoff/prec_slice_FF.lib            4971513c6191ccf2  same              same
+handoff/prec_slice_SS.spef           ae06871a139c748a  same              same
+handoff/prec_slice_TT.spef           ae06871a139c748a  same              same
+handoff/prec_slice_FF.spef           ae06871a139c748a  same              same
+handoff/prec_slice_func_SS.sdc       5f2c84f74a9819ae  same              same
+handoff/prec_slice_func_TT.sdc       d341c6438b2ef1b8  same              same
+handoff/prec_slice_func_FF.sdc       60b23d261b37db5d  same              same
+handoff/prec_slice_shift_SS.sdc      10762497ac03737d  same              same
+handoff/prec_slice_shift_TT.sdc      90bbb2aea64536c5  same              same
+handoff/prec_slice_shift_FF.sdc      b86f38d238b050b2  same              same
+===================================  ================  ================  ================
+
+The committed views (LEF, Liberty, pins) equal both builds' byte for byte.
+Build A's sign-off of the three levels was still running when this was
+written, so its verdicts are not recorded here, and no ``--release`` run has
+been made on this commit.
+
 Release 1.1
 ===========
 

@@ -43,8 +43,10 @@ record, whose figures moved with the new base (start nets routed again 540
 against 571) and are recorded by the release build, and prec_slice_satseen
 passed 30 checks (frozen base layers, 16 nets routed again, slack, DRC, LVS,
 bench, coverage, mutants and the rest) and failed only record, since
-runs/signoff.csv has no row for the new level until a run with --record. The two clean builds and the release runs
-are still to come, so the table below still gives release 1.1's figures.
+runs/signoff.csv has no row for the new level until a run with --record. Two clean builds of 45b4ad5 side by
+side gave the same hash at every stage and view as that development build
+(runs/release.rst). The run with --record and the runs with --release are
+still to come, so the table below still gives release 1.1's figures.
 
 ## Targets and results
 
