@@ -71,9 +71,14 @@ handoff/prec_slice_shift_FF.sdc      b86f38d238b050b2  same              same
 ===================================  ================  ================  ================
 
 The committed views (LEF, Liberty, pins) equal both builds' byte for byte.
-Build A's sign-off of the three levels was still running when this was
-written, so its verdicts are not recorded here, and no ``--release`` run has
-been made on this commit.
+
+In build A the project's 20 checks of the three layouts passed: clock report,
+scan shift (``scan_shift: PASS, 8 chains shift 256 bits each`` on each
+level), pin order, bus plan, Vt mix and the four-state reset check (``360
+passed, 0 failed``) on each level, and the floorplan check. Build A's
+sign-off of the three levels was still running when this was written (every
+check reported by then had passed), so its verdicts are not recorded here,
+and no ``--release`` run has been made on this commit.
 
 Release 1.1
 ===========
