@@ -81,11 +81,12 @@ Liberty view and the specification's full-load estimate, so it is pessimistic
 
 ## Open and known weaknesses
 
-- Release 1.2 is not signed off yet. signoff/pending lists the record check of
-  prec_slice_mute (its figures moved with the spare-cell base) and of
-  prec_slice_satseen (no row yet), which the release build's run with
-  --record settles. No --release run has been made on 1.2, so the release-only
-  faults of the project's checks have not run on the new layouts.
+- Release 1.2 is not signed off yet. Its release build, `make signoff
+  SIGNOFF_ARGS=--record` from a clean checkout of this commit and then
+  `--release` at each level, records the figures of the record check at
+  prec_slice_mute (start nets routed again 540 on the spare-cell base, 571 in
+  release 1.1) and prec_slice_satseen (no row yet), and runs the release-only
+  faults of the project's checks on the new layouts for the first time.
 
 - The ECO level's bench runs the return-link scenario inside the resets run
   (`+test=resets,rtn`) to fit sign-off's twelve runs, so its random stimulus
