@@ -2,6 +2,8 @@
 
 HANDOFF_DB ?= $(FLOW_STAGE_DIR)/7_eco.odb
 HANDOFF_GDS ?= $(FLOW_STAGE_DIR)/7_eco.gds
+# The phony stage target that builds HANDOFF_DB and HANDOFF_GDS from a clean checkout
+HANDOFF_STAGE ?= gds
 HANDOFF_DIR ?= build/handoff
 HANDOFF_VIEWS_DIR ?= views
 HANDOFF_JOBS ?= 2
@@ -21,8 +23,8 @@ HANDOFF_QUIET := grep -v -E "STA-1212|Warning 1212"
 
 .PHONY: handoff handoff-files handoff-views handoff-clean
 
-# Build every view into HANDOFF_DIR, two sessions at a time
-handoff:
+# Build the source database, then every view into HANDOFF_DIR, two sessions at a time
+handoff: $(HANDOFF_STAGE)
 	@echo "handoff: views of $(HANDOFF_DB) into $(HANDOFF_DIR)"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) handoff-files || exit 1; \

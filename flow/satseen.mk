@@ -40,6 +40,7 @@ SATSEEN_ENV := $(FLOW_ENV) SATSEEN_START=$(SATSEEN_START) SATSEEN_EDITS=$(SATSEE
 # The metal-only ECO's database is the block that ships
 HANDOFF_DB ?= $(SATSEEN_DB)
 HANDOFF_GDS ?= $(SATSEEN_GDS)
+HANDOFF_STAGE ?= satseen-gds
 
 satseen-patch: satseen-synth mute-eco
 	@$(MAKE) --no-print-directory $(SATSEEN_EDITS)
