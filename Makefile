@@ -64,22 +64,22 @@ early: place
 
 # Full rebuild to GDS, hand-off views, sign-off and the project's own checks of the final layouts
 # SIGNOFF_ARGS passes options such as --record or --release to the sign-off run.
-# The frozen design and its two ECOs are signed off as three levels side by side.
+# The frozen design and its two ECOs are signed off as three levels on two slots: prec_slice_mute, the longest,
+# beside prec_slice and then prec_slice_satseen. Three runs side by side at -j 7 ran out of memory on a
+# 47 GB machine, and the kernel killed two of them.
 signoff: gds final mute-gds satseen-gds
 	@$(MAKE) --no-print-directory handoff
 	@failed=0; \
 	mkdir -p $(BUILD)/signoff; \
-	pids=""; \
-	for level in prec_slice prec_slice_mute prec_slice_satseen; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level $(SIGNOFF_ARGS) > $(BUILD)/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
-	done; \
+	run_level() { signoff run signoff/$$1.toml -j $(THREADS) --out $(BUILD)/signoff/$$1 $(SIGNOFF_ARGS) > $(BUILD)/signoff/$$1.log 2>&1; }; \
+	run_level prec_slice_mute & slot1=$$!; \
+	{ run_level prec_slice; first=$$?; run_level prec_slice_satseen && exit $$first; } & slot2=$$!; \
 	for check in clock-report scan-shift pin-order flow-check final-vt-mix bus-plan fourstate $(MUTE_CHECKS) $(SATSEEN_CHECKS); do \
 	  echo "make signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; failed=1; }; \
 	done; \
-	for pid in $$pids; do \
-	  wait $$pid || failed=1; \
-	done; \
+	wait $$slot1 || failed=1; \
+	wait $$slot2 || failed=1; \
 	for level in prec_slice prec_slice_mute prec_slice_satseen; do \
 	  cat $(BUILD)/signoff/$$level.log; \
 	done; \
