@@ -9,6 +9,9 @@ the change, and doc/design_review.rst (ECO10 to ECO13, LC1 to LC4) its
 review. The figures below come from a development build of the spare-cell
 base with the beam mute applied again (runs/spare_cells.rst), unless a line
 names another run.
+The release build of 1.2 (0ff6eaa, runs/release.rst) gave the same
+databases by hash and the same sign-off figures of slack, skew, drop and
+cell counts.
 
 Patch
 -----

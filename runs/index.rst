@@ -41,10 +41,17 @@ ECO 2 run 1          (work    ECO route,      +10.6     0         -9.3      n/a 
                      tree)    sign-off slack
 ECO 2 run 2          (work    ECO route,      +10.6     0         +4.1      n/a       0      51.6%                eco_satseen.rst
                      tree)    sign-off
+release 1.2          8c5ce23  clean pair,     n/a       n/a       n/a       0         0      n/a                  release.rst
+candidate                     sign-off out
+                              of memory
+release 1.2          0ff6eaa  clean pair,     +10.6     0         +3.9      0         0      51.6%                release.rst,
+                              three levels                                                                        spare_cells.rst,
+                                                                                                                  eco_satseen.rst
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
 The spare-cell and ECO 2 rows are development builds judged by sign-off, with
-its slack. The synthesis runs that found why builds differed: repeatable_build.rst. The
+its slack. The release 1.2 row gives the worst of its three levels, and the
+area of prec_slice_satseen. The synthesis runs that found why builds differed: repeatable_build.rst. The
 ECO runs' slack is the route script's own judgement on its extraction, without
 sign-off's derates; hold there is at the fast corner in func.
 
@@ -52,4 +59,5 @@ Unit runs that decided the RTL (not part of the repository's flow):
 engine_rework.rst and lane_timing.rst. Constraint fix: early_sdc.rst.
 Runs that decided the clock tree, the power grid and the return link's
 layers: clock_tree.rst, power_grid.rst and bus_layers.rst. The timing of
-the release at every corner: timing.rst.
+the release at every corner: timing.rst, timing_mute.rst and
+timing_satseen.rst.

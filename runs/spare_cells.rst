@@ -13,6 +13,9 @@ The figures below come from a development build of the commit that adds the
 stage (build folder laid anew from release 1.1's stages, every stage from
 synthesis on run again), judged by ``signoff run signoff/prec_slice.toml``
 and ``signoff run signoff/prec_slice_mute.toml`` on that build.
+The release build of 1.2 (0ff6eaa, runs/release.rst) gave the same
+databases by hash and the same sign-off figures of slack, skew, drop and
+cell counts.
 
 Cells
 -----

@@ -12,106 +12,115 @@ crosses it. A chip carries four slices.
 
 ## Release
 
-The current release is 1.1, commit 0431ae0. It adds the first ECO, a
-per-beam output mute (register BEAM_MUTE at 0x038, doc/interface.rst, Beam
-mute), to release 1.0.1's routed block and is signed off as two levels.
-prec_slice is the frozen design that make builds from rtl/ exactly as
-released. prec_slice_mute is the same routed database with the ECO applied,
-the block that ships and the source of views/. The release build, a clean
-checkout of 0431ae0 built by `make signoff SIGNOFF_ARGS=--record` and then
-judged with `--release` at each level, ended:
+Release 1.2 is commit 0ff6eaa, built and signed off as three levels, each a
+routed layout of the same die:
+
+- prec_slice, the frozen design that make builds from rtl/, now with 944
+  spare cells in 47 islands (runs/spare_cells.rst);
+- prec_slice_mute, that layout with the beam mute (register BEAM_MUTE,
+  doc/interface.rst, Beam mute) applied as a functional ECO by its own
+  scripts (runs/eco_mute.rst);
+- prec_slice_satseen, the block that ships and the source of views/: the
+  beam mute's layout with a metal-only ECO on the spare cells, STATUS[16]
+  SAT_SEEN and CONFIG[19:16] METAL_REV (doc/interface.rst,
+  runs/eco_satseen.rst). No cell was added, removed, moved or resized, and 16
+  nets were routed again.
+
+The release build, a clean checkout of 0ff6eaa built by `make signoff
+SIGNOFF_ARGS=--record` (200 minutes, exit status 0, the project's 20 checks
+passing), ended:
 
 ```
-SIGNOFF PASS prec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS prec_slice_mute: 30 passed; not applicable: antenna, levels, faults, record
-SIGNOFF PASS prec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF PASS prec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+SIGNOFF PASS prec_slice_mute: 30 passed; not applicable: antenna, rebuilt, levels, record
+SIGNOFF PASS prec_slice_satseen: 30 passed; not applicable: antenna, levels, faults, record
 ```
 
-runs/release.rst records this build, what changed in 1.1 and the earlier
-releases, and runs/eco_mute.rst records how the ECO is built and what it gave.
-
-Release 1.2 is in progress on main and is not released yet. It adds 944 spare
-cells in 47 islands to the base layout (runs/spare_cells.rst), applies the
-beam mute again on the new base by its own scripts, and makes the first
-metal-only change on the spares as a third level, prec_slice_satseen:
-STATUS[16] SAT_SEEN and CONFIG[19:16] METAL_REV (doc/interface.rst,
-runs/eco_satseen.rst). The hand-off views in views/ now come from
-prec_slice_satseen. On a development build, prec_slice gave `SIGNOFF PASS
-prec_slice: 29 passed`, prec_slice_mute passed 30 checks and failed only
-record, whose figures moved with the new base (start nets routed again 540
-against 571) and are recorded by the release build, and prec_slice_satseen
-passed 30 checks (frozen base layers, 16 nets routed again, slack, DRC, LVS,
-bench, coverage, mutants and the rest) and failed only record, since
-runs/signoff.csv has no row for the new level until a run with --record. Two clean builds of 45b4ad5 side by
-side gave the same hash at every stage and view as that development build
-(runs/release.rst). The run with --record and the runs with --release are
-still to come, so the table below still gives release 1.1's figures.
+Release 1.2 is not complete: of the runs with `--release` on that build,
+prec_slice's has run (`SIGNOFF PASS prec_slice: 30 passed; not applicable:
+frozen, antenna, rebuilt, levels`, with the faults of the project's checks on
+the routed layout), and the two ECO levels' have not (see Open). Release 1.1
+(0431ae0) is the last release signed off with `--release` at every level.
+runs/release.rst records this build, the second clean build that gave the
+same hash at every stage and view, what changed in 1.2 and the earlier
+releases.
 
 ## Targets and results
 
-Every result comes from the release build of 0431ae0 (LANES = 1), from the
-sign-off run of its level or the project's checks in that build, unless the
-row names another run. runs/timing_mute.rst and runs/timing.rst give the
+Every result comes from the release build of 0ff6eaa (LANES = 1), from the
+sign-off run of its level or the project's checks in that build.
+runs/timing.rst, runs/timing_mute.rst and runs/timing_satseen.rst give the
 timing at every corner. The drop counts each macro's power from both its
 Liberty view and the specification's full-load estimate, so it is pessimistic
-(doc/plan.rst, Power grid).
+(doc/plan.rst, Power grid). Every figure that rests on the abstract SRAM
+models (their timing and power) is an estimate.
 
-| target | requirement | prec_slice_mute (ships) | prec_slice (frozen) | status |
-|---|---|---|---|---|
-| setup | core_clk 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met at SS, TT and FF in func and shift, worst +2.8 ps (func SS) | met at SS, TT and FF in func and shift, worst +12.0 ps (func SS) | closed |
-| hold | SS, TT and FF in func and shift, 8 ps uncertainty | met, worst +4.4 ps (func and shift FF) | met, worst +4.1 ps (func and shift FF) | closed |
-| clock skew at port registers | within 50 ps of the mean arrival (ASAP7) | worst 19.6 ps (core_clk at SS) | core_clk 20.5 ps at SS, 14.2 ps at TT, 12.7 ps at FF (818 registers), axi_clk 6.1 ps at SS | closed |
-| clock-pin slew | 60 ps at TT | 41.3 ps worst | 40.2 ps worst of 6,772 clock pins | closed |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes in both modes | electrical check passes in both modes, worst slew 282 ps of 320 at SS, worst SE pin 132.9 ps (release 1.0.1, the same layout) | closed |
-| port budgets | sym_in 400 ps, prec_out 500 ps, chan_in 550 ps, s_axi 900 ps, rtn 450 ps | in the constraints, sdc and constrained checks pass | in the constraints, sdc and constrained checks pass | closed |
-| throughput | at least 500 beam-symbols per kcycle | 500 | 500 | closed |
-| latency | at most 84 cycles | 64 worst vector | 64 worst vector | closed |
-| return link | exactly 2 cycles | 2 (min and max) | 2 (min and max) | closed |
-| size | about 50,000 cells (estimate) | 52,186 synthesized (patched copy), 58,441 placed | 51,396 synthesized, 57,726 placed | closed |
-| outline | fixed at RTL freeze, 3:2, 46% starting utilization, die area at most 27,491 um2 | die 27,490 um2, 51.2% after the ECO | die 202.014 by 136.080 um (27,490 um2), core 197.694 by 131.760 um (26,048 um2), 45.9% at sizing, 50.9% placed | closed |
-| layers | signals M1 to M7, M8 and M9 supply only | routing check passes, no signal above M7 | routing check passes, no signal above M7 | closed |
-| DRC, LVS | no error beyond a stock block's | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | closed |
-| Vt mix | SLVT at most 25% of cells | 1.5% | 1.4% | closed |
-| static IR drop | at most 3% per rail | 1.70% worst rail at 162.4 mW | 1.51% VDD, 1.70% VSS at 162.3 mW | closed |
-| bus plan | every long bus on its planned layers | return link 87% on M5/M7, coefficient writes 77% on M4 to M6, `make mute-bus-plan` passes | return link 87% on M5/M7, coefficient writes 77% on M4 to M6, `make bus-plan` passes | closed |
-| testbench | lines and branches at least 90%, mutants at least 85% (all) and 70% (control) | 12 runs pass with the mute run, lines and branches 100%, mutants 27 of 30 and 20 of 20 | 12 runs pass, lines and branches 100%, mutants 27 of 30 (90%) and 20 of 20 (100%) | closed |
-| repeatable build | two clean builds give the same netlist, layout and views | ECO stages and views equal to a development build (runs/release.rst) | stages equal to release 1.0.1's two clean builds (runs/release.rst) | closed |
-| hand-off | routed block, bus plan, pin-order file, timing at both corners | views/ from the ECO database and `make handoff`, runs/timing_mute.rst | runs/timing.rst | closed |
+| target | requirement | prec_slice | prec_slice_mute | prec_slice_satseen (ships) | status |
+|---|---|---|---|---|---|
+| setup | core_clk 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met at SS, TT and FF in func and shift, worst +10.6 ps (func SS) | met, worst +10.6 ps (func SS) | met, worst +10.6 ps (func SS) | closed |
+| hold | SS, TT and FF in func and shift, 8 ps uncertainty | met, worst +3.9 ps (shift FF) | met, worst +4.3 ps (func FF) | met, worst +4.1 ps (func FF) | closed |
+| clock skew at port registers | within 50 ps of the mean arrival (ASAP7) | core_clk 13.3 ps at SS (818 registers), axi_clk 7.3 ps | core_clk 15.1 ps at SS (819 registers) | core_clk 15.2 ps at SS (819 registers) | closed |
+| clock-pin slew | 60 ps at TT | 39.0 ps worst of 6,870 clock pins | 39.6 ps worst | 39.6 ps worst of 6,887 clock pins | closed |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes in both modes, worst slew 273 ps of 320 at SS | electrical check passes in both modes | electrical check passes in both modes | closed |
+| port budgets | sym_in 400 ps, prec_out 500 ps, chan_in 550 ps, s_axi 900 ps, rtn 450 ps | in the constraints, sdc and constrained checks pass | the same | the same | closed |
+| throughput | at least 500 beam-symbols per kcycle | 500 | 500, also with a mask set | 500 | closed |
+| latency | at most 84 cycles | 64 worst vector | 64 worst vector | 64 worst vector | closed |
+| return link | exactly 2 cycles | 2 (min and max) | 2 (min and max) | 2 (min and max) | closed |
+| size | about 50,000 cells (estimate) | 51,396 synthesized, 58,699 in the final layout with 944 spare cells | 52,186 synthesized (patched copy), 59,423 in the layout | 52,154 synthesized (copy with both patches), 59,423 in the layout | closed |
+| outline | fixed at RTL freeze, 3:2, 46% starting utilization, die area at most 27,491 um2 | die 202.014 by 136.080 um (27,490 um2), core 26,048 um2, 51.4% | the same die, 51.6% | the same die, 51.6% | closed |
+| layers | signals M1 to M7, M8 and M9 supply only | routing check passes, no signal above M7 | the same | the same | closed |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, drc and lvs pass | the same | the same | closed |
+| Vt mix | SLVT at most 25% of cells | 1.3% | 1.4% | 1.4% | closed |
+| static IR drop | at most 3% per rail | 1.51% VDD, 1.72% VSS at 162.6 mW | 1.51% VDD, 1.72% VSS at 162.6 mW | 1.51% VDD, 1.72% VSS at 162.6 mW | closed |
+| bus plan | every long bus on its planned layers | return link 87% on M5/M7, coefficient writes 77% on M4 to M6, `make bus-plan` passes | `make mute-bus-plan` passes | `make satseen-bus-plan` passes | closed |
+| testbench | lines and branches at least 90%, mutants at least 85% (all) and 70% (control) | 12 runs pass, lines and branches 100%, mutants 27 of 30 (90%) and 20 of 20 (100%) | 12 runs with the mute run, the same coverage and mutants; 9 mute faults caught | 12 runs with the satseen cases, the same coverage and mutants | closed |
+| late changes | spare cells for metal-only ECOs (plan: about 1.5%) | 944 in 47 islands (1.54%), on the scan chains | beam mute: 834 cells added, 110 start cells removed, 540 start nets routed again (at most 1,200) | metal-only: 0 cells added, removed, moved or resized, 16 nets routed again (at most 32) | closed |
+| repeatable build | two clean builds give the same netlist, layout and views | every stage equal in both builds (runs/release.rst) | every stage equal | every stage and view equal | closed |
+| hand-off | routed block, bus plan, pin-order file, timing at every corner | runs/timing.rst | runs/timing_mute.rst | views/ from this level and `make handoff`, runs/timing_satseen.rst | closed |
 
 ## Open and known weaknesses
 
-- Release 1.2 is not signed off yet. Its release build, `make signoff
-  SIGNOFF_ARGS=--record` from a clean checkout of this commit and then
-  `--release` at each level, records the figures of the record check at
-  prec_slice_mute (start nets routed again 540 on the spare-cell base, 571 in
-  release 1.1) and prec_slice_satseen (no row yet), and runs the release-only
-  faults of the project's checks on the new layouts for the first time.
-
-- The ECO level's bench runs the return-link scenario inside the resets run
-  (`+test=resets,rtn`) to fit sign-off's twelve runs, so its random stimulus
-  differs from the frozen bench's rtn run.
+- The runs with `--release` of prec_slice_mute and prec_slice_satseen on
+  release 1.2's build have not been made, so release 1.2 is not complete. A
+  first run of prec_slice_mute's, started while the runs with --record were
+  still going, was stopped when free memory fell to 5 GB, to keep the release
+  build safe. Each takes about an hour. The four release-only faults of
+  prec_slice_mute (gate fed from outside out_merge, broken scan chain,
+  swapped return pins, weak driver at the ECO route) were run by hand on a
+  copy of the development build, whose layouts have the same hashes, and each
+  failed its check with the message that its entry names.
+- A flow stage that fails after it has written its database (the ECO route
+  stages judge the routed database after saving it) left that database in
+  place in release 1.2's flow, so a second `make` took it as up to date. The
+  commit after the release's records makes every failed recipe delete its
+  target (`.DELETE_ON_ERROR`); no result of a passing build changes.
+- The beam mute level's bench runs the return-link scenario inside the resets
+  run (`+test=resets,rtn`) to fit sign-off's twelve runs, so its random
+  stimulus differs from the frozen bench's rtn run.
 - The relaxed bus-plan rule (one gate after the register on precoded out)
   fails a gate fed from a register outside out_merge (a sign-off fault), but
   it accepts a gate fed from any out_merge register, such as the mask flop
   mute_core_q, not only from the output register and muted_q.
-- Release 1.2's metal-only level runs its new cases in the sat run
+- The metal-only level runs its new cases in the sat run
   (`+test=sat,satseen`). Only the sat, satseen, cross and mute runs saturate,
   so a core reset with SAT_SEEN set is tested only in test=satseen, and no
   test writes CLEAR_COUNTERS in the first three axi_clk edges of an AXI
-  reset.
+  reset. Its project checks are the beam mute level's scripts on its own
+  layout; their faults run at prec_slice and prec_slice_mute, not again at
+  prec_slice_satseen.
 - The metal-only ECO routes for about ten minutes however small the change,
   since the router redoes pin access and two passes over the whole die. A
   quicker route that held the other nets as special wires broke M3 corner
   spacing (runs/eco_satseen.rst).
 - The beam mute ECO's own route judgement times both corners in one session,
-  which hid a 9 ps hold miss on the metal-only level. The metal-only ECO now
-  also judges each corner alone, as sign-off does. The beam mute's judgement
-  was left as it is, and sign-off found no miss there.
-- Sign-off drew one mutant of the mute logic (the register's write enable,
-  caught). Nine faults of the mute logic now run in sign-off's faults check
-  (runs/beam_mute_patch.rst). Every axi_rst_n fall in the bench lies away from
-  an axi_clk edge, so a fall close to an edge is not tested.
+  which hid a 9 ps hold miss on the metal-only level. The metal-only ECO
+  judges each corner alone, as sign-off does; the beam mute's judgement was
+  left as it is, and sign-off found no miss there.
+- Every axi_rst_n fall in the beam mute bench lies away from an axi_clk edge,
+  so a fall close to an edge is not tested.
+- `make signoff` runs at most two sign-off runs side by side at -j 7, since
+  three ran out of memory on this 47 GB machine. CI took 1618 s on its last
+  run before release 1.2, above the 20 minutes aimed at.
 - The macros are abstract models (fakeram, fakeregfile) with only a typical
   timing view, so their power, the drop and slack through them are estimates.
 - Three mutants survive, analysed as not observable or allowed by the
@@ -123,7 +132,7 @@ Liberty view and the specification's full-load estimate, so it is pessimistic
 
 ## Tools
 
-The project needs the installed `signoff` command, which judges both levels.
+The project needs the installed `signoff` command, which judges all three levels.
 Only its verdict SIGNOFF PASS counts as signed off. It also needs Yosys with
 read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, make,
 Python 3, rsync and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
@@ -152,5 +161,5 @@ The test command is `make test`, which CI runs through .ci/run. The goals are
 judged by `make signoff`, since the die-area goal is measured on the layout.
 build/ may be a link to a folder elsewhere, and every result is rebuilt from
 the committed files. doc/ holds the design plan, the interface specification,
-the design review (DR1 to DR26, ECO1 to ECO9), the integration notes and the
+the design review (DR1 to DR26, ECO1 to ECO13, LC1 to LC4), the integration notes and the
 bus plan, and runs/index.rst lists the run records.
