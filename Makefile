@@ -1,6 +1,9 @@
 # prec_slice build
 
 SHELL := /bin/bash
+# A recipe that fails deletes its target: the ECO route stages write their database before they judge it, and a
+# failed stage left in place would be taken as up to date by the next make.
+.DELETE_ON_ERROR:
 LANES ?= 1
 THREADS ?= 4
 BUILD := build
