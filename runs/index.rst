@@ -46,7 +46,7 @@ candidate                     sign-off out
                               of memory
 release 1.2          0ff6eaa  clean pair,     +10.6     0         +3.9      0         0      51.6%                release.rst,
                               three levels                                                                        spare_cells.rst,
-                                                                                                                  eco_satseen.rst
+                              and --release                                                                       eco_satseen.rst
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
 The spare-cell and ECO 2 rows are development builds judged by sign-off, with

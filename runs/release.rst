@@ -79,17 +79,22 @@ pins, unreset ingest buffer, weak driver at the ECO stage). That run started
 once prec_slice's run with --record had ended, while the two ECO levels' runs
 were still going. A run of prec_slice_mute with --release started beside
 them was stopped after five minutes, when free memory fell to 5 GB, to keep
-the release build safe. The runs with --release of prec_slice_mute and
-prec_slice_satseen on this build have not been made, so release 1.2 is not
-complete. prec_slice_mute's run with --record ran its ten faults that need no
-release (``PASS faults 10 of 10 items passed``, four more planted only at a
-release). Those four (gate fed from outside out_merge, broken scan chain,
-swapped return pins, weak driver at the ECO route) were run by hand on a copy
-of the development build, whose layouts have the same hashes: each check
-exited with an error and printed the message that the fault's entry names,
-``eco_mute_route: FAIL, 0 DRC markers and 2 timing or electrical
-violations`` for the route. No
-stage was rebuilt by hand and nothing was committed or changed during the
+the release build safe. Once the build had ended, the two ECO levels' runs
+with --release were made on it side by side, 97 and 88 minutes::
+
+   signoff run signoff/prec_slice_mute.toml --release -j 7 --out build/signoff/release_prec_slice_mute
+   SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, rebuilt, levels
+
+   signoff run signoff/prec_slice_satseen.toml --release -j 7 --out build/signoff/release_prec_slice_satseen
+   SIGNOFF PASS prec_slice_satseen: 31 passed; not applicable: antenna, levels, faults
+
+prec_slice_mute's ran all fourteen faults (``PASS faults 14 of 14 items
+passed``): the ten that its run with --record had run, and the four planted
+only at a release (gate fed from outside out_merge, broken scan chain,
+swapped return pins, weak driver at the ECO route). prec_slice_satseen lists
+no fault. Both passed the record check against the runs/signoff.csv that the
+build had written, and the lock check. Release 1.2 is signed off.
+No stage was rebuilt by hand and nothing was committed or changed during the
 runs. runs/signoff.csv is the file that the run recorded, and signoff/pending
 was empty.
 

@@ -36,14 +36,20 @@ SIGNOFF PASS prec_slice_mute: 30 passed; not applicable: antenna, rebuilt, level
 SIGNOFF PASS prec_slice_satseen: 30 passed; not applicable: antenna, levels, faults, record
 ```
 
-Release 1.2 is not complete: of the runs with `--release` on that build,
-prec_slice's has run (`SIGNOFF PASS prec_slice: 30 passed; not applicable:
-frozen, antenna, rebuilt, levels`, with the faults of the project's checks on
-the routed layout), and the two ECO levels' have not (see Open). Release 1.1
-(0431ae0) is the last release signed off with `--release` at every level.
-runs/release.rst records this build, the second clean build that gave the
-same hash at every stage and view, what changed in 1.2 and the earlier
-releases.
+Then, on the same build, `signoff run` with `--release` of each level (two
+side by side at -j 7, prec_slice's at -j 3) ended:
+
+```
+SIGNOFF PASS prec_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, rebuilt, levels
+SIGNOFF PASS prec_slice_satseen: 31 passed; not applicable: antenna, levels, faults
+```
+
+with the faults check passing 4 of 4 at prec_slice and 14 of 14 at
+prec_slice_mute, and the record check passing against runs/signoff.csv.
+Release 1.2 is signed off. runs/release.rst records this build, the second
+clean build that gave the same hash at every stage and view, what changed
+in 1.2 and the earlier releases.
 
 ## Targets and results
 
@@ -80,15 +86,6 @@ models (their timing and power) is an estimate.
 
 ## Open and known weaknesses
 
-- The runs with `--release` of prec_slice_mute and prec_slice_satseen on
-  release 1.2's build have not been made, so release 1.2 is not complete. A
-  first run of prec_slice_mute's, started while the runs with --record were
-  still going, was stopped when free memory fell to 5 GB, to keep the release
-  build safe. Each takes about an hour. The four release-only faults of
-  prec_slice_mute (gate fed from outside out_merge, broken scan chain,
-  swapped return pins, weak driver at the ECO route) were run by hand on a
-  copy of the development build, whose layouts have the same hashes, and each
-  failed its check with the message that its entry names.
 - A flow stage that fails after it has written its database (the ECO route
   stages judge the routed database after saving it) left that database in
   place in release 1.2's flow, so a second `make` took it as up to date. The
@@ -107,7 +104,8 @@ models (their timing and power) is an estimate.
   test writes CLEAR_COUNTERS in the first three axi_clk edges of an AXI
   reset. Its project checks are the beam mute level's scripts on its own
   layout; their faults run at prec_slice and prec_slice_mute, not again at
-  prec_slice_satseen.
+  prec_slice_satseen, whose sign-off lists no fault of its own (its faults
+  check is not applicable).
 - The metal-only ECO routes for about ten minutes however small the change,
   since the router redoes pin access and two passes over the whole die. A
   quicker route that held the other nets as special wires broke M3 corner
@@ -119,8 +117,19 @@ models (their timing and power) is an estimate.
 - Every axi_rst_n fall in the beam mute bench lies away from an axi_clk edge,
   so a fall close to an edge is not tested.
 - `make signoff` runs at most two sign-off runs side by side at -j 7, since
-  three ran out of memory on this 47 GB machine. CI took 1618 s on its last
-  run before release 1.2, above the 20 minutes aimed at.
+  three ran out of memory on this 47 GB machine.
+- CI took 1644 s on the release's records, above the 20 minutes aimed at.
+  Most of it is the C++ compile of the three levels' benches (their bench
+  checks took 330, 1001 and 1721 s side by side in a local run of .ci/run,
+  each of the twelve runs under a second): Verilator inlines every task that waits on a
+  clock into the bench's main process, which then compiles as one function
+  of about 160,000 lines at the metal-only level. Marking those tasks not to
+  be inlined is not supported by Verilator 5.046 for a task that reads the
+  bench's signals, so the fix is a bench whose drivers are processes of
+  their own; it has not been made.
+- Hold slack inside the block is 3.9 to 4.3 ps at FF. It has been timed only
+  with the block alone, never flat inside a top, whose clock tree and
+  neighbouring wires can take a few ps of it.
 - The macros are abstract models (fakeram, fakeregfile) with only a typical
   timing view, so their power, the drop and slack through them are estimates.
 - Three mutants survive, analysed as not observable or allowed by the
