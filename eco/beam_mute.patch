@@ -557,44 +557,38 @@ diff -ruN a/tb/prec_slice_tb.sv b/tb/prec_slice_tb.sv
      for (int g = 0; g < 16; g++) rd(R_GROUP + 12'(4 * g), value);
    endtask
  
-@@ -1355,14 +1531,8 @@
+@@ -1379,6 +1555,7 @@
+   `TB_TEST(10, test_resets)
+   `TB_TEST(11, test_reset_min)
+   `TB_TEST(12, test_cross)
++  `TB_TEST(13, test_mute)
  
-   `include "tb_tests.svh"
+   // Runs the test of that name in its process and returns when it has ended
+   task automatic run_test(input string name);
+@@ -1396,6 +1573,7 @@
+       "resets":       number = 10;
+       "reset_min":    number = 11;
+       "cross":        number = 12;
++      "mute":         number = 13;
+       default: begin
+         fail($sformatf("unknown test %s", name));
+         return;
+@@ -1405,14 +1583,39 @@
+     wait (test_started == 0);
+   endtask
  
--  initial begin
--    void'($value$plusargs("test=%s", test_name));
--    void'($value$plusargs("seed=%d", seed));
--    trace = $test$plusargs("trace");
--    void'($urandom(seed));
--    reg_reset();
--    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
--    case (test_name)
-+  task automatic run_scenario(input string name);
-+    case (name)
-       "workload":     test_workload();
-       "latency":      test_latency();
-       "rtn":          test_rtn();
-@@ -1375,8 +1545,44 @@
-       "resets":       test_resets();
-       "reset_min":    test_reset_min();
-       "cross":        test_cross();
--      default: fail($sformatf("unknown test %s", test_name));
-+      "mute":         test_mute();
-+      default: fail($sformatf("unknown test %s", name));
-     endcase
-+  endtask
-+
 +  // A run may name several tests, separated by commas, which run one after
 +  // the other. Each brings the slice up again and has its own watchdog.
-+  initial begin
+   initial begin
 +    string names [$];
 +    int start;
-+    void'($value$plusargs("test=%s", test_name));
-+    void'($value$plusargs("seed=%d", seed));
-+    trace = $test$plusargs("trace");
-+    void'($urandom(seed));
-+    reg_reset();
-+    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     trace = $test$plusargs("trace");
+     void'($urandom(seed));
+     reg_reset();
+     $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+-    run_test(test_name);
 +
 +    // split the list of tests
 +    start = 0;
@@ -615,7 +609,7 @@ diff -ruN a/tb/prec_slice_tb.sv b/tb/prec_slice_tb.sv
 +        phase_delay();
 +      end
 +      watchdog_start = cycle;
-+      run_scenario(scenario);
++      run_test(scenario);
 +    end
      finish_run();
    end

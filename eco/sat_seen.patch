@@ -397,14 +397,22 @@ diff -ruN a/tb/prec_slice_tb.sv b/tb/prec_slice_tb.sv
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d errors", errors);
      $finish;
-@@ -1546,6 +1645,7 @@
-       "reset_min":    test_reset_min();
-       "cross":        test_cross();
-       "mute":         test_mute();
-+      "satseen":      test_satseen();
-       default: fail($sformatf("unknown test %s", name));
-     endcase
-   endtask
+@@ -1556,6 +1655,7 @@
+   `TB_TEST(11, test_reset_min)
+   `TB_TEST(12, test_cross)
+   `TB_TEST(13, test_mute)
++  `TB_TEST(14, test_satseen)
+ 
+   // Runs the test of that name in its process and returns when it has ended
+   task automatic run_test(input string name);
+@@ -1574,6 +1674,7 @@
+       "reset_min":    number = 11;
+       "cross":        number = 12;
+       "mute":         number = 13;
++      "satseen":      number = 14;
+       default: begin
+         fail($sformatf("unknown test %s", name));
+         return;
 diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh

@@ -1355,6 +1355,56 @@ module prec_slice_tb;
 
   `include "tb_tests.svh"
 
+  // Each test runs in a process of its own, started by its number and waited for. Verilator inlines every
+  // task that waits on a clock into the process that calls it, and with every test called from one process
+  // the bench compiled as one C++ function of up to 160,000 lines, which took most of its build time.
+  int test_started = 0;   // number of the test that runs, 0 while none does
+
+`define TB_TEST(NUMBER, TASK) \
+  initial forever begin \
+    wait (test_started == NUMBER); \
+    TASK(); \
+    test_started = 0; \
+  end
+
+  `TB_TEST(1, test_workload)
+  `TB_TEST(2, test_latency)
+  `TB_TEST(3, test_rtn)
+  `TB_TEST(4, test_backpressure)
+  `TB_TEST(5, test_skew)
+  `TB_TEST(6, test_overflow)
+  `TB_TEST(7, test_sets)
+  `TB_TEST(8, test_sat)
+  `TB_TEST(9, test_axi)
+  `TB_TEST(10, test_resets)
+  `TB_TEST(11, test_reset_min)
+  `TB_TEST(12, test_cross)
+
+  // Runs the test of that name in its process and returns when it has ended
+  task automatic run_test(input string name);
+    int number;
+    case (name)
+      "workload":     number = 1;
+      "latency":      number = 2;
+      "rtn":          number = 3;
+      "backpressure": number = 4;
+      "skew":         number = 5;
+      "overflow":     number = 6;
+      "sets":         number = 7;
+      "sat":          number = 8;
+      "axi":          number = 9;
+      "resets":       number = 10;
+      "reset_min":    number = 11;
+      "cross":        number = 12;
+      default: begin
+        fail($sformatf("unknown test %s", name));
+        return;
+      end
+    endcase
+    test_started = number;
+    wait (test_started == 0);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1362,21 +1412,7 @@ module prec_slice_tb;
     void'($urandom(seed));
     reg_reset();
     $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "rtn":          test_rtn();
-      "backpressure": test_backpressure();
-      "skew":         test_skew();
-      "overflow":     test_overflow();
-      "sets":         test_sets();
-      "sat":          test_sat();
-      "axi":          test_axi();
-      "resets":       test_resets();
-      "reset_min":    test_reset_min();
-      "cross":        test_cross();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
     finish_run();
   end
 
