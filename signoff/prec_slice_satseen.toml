@@ -98,6 +98,90 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "addresses are word aligned with bits 1:0 ignored, and no writable register has a field above bit 16"
 
+# Metal-only ECO faults
+# Each patch changes a line of eco/sat_seen.patch (tests/faults/satseen_faults.py writes them), so make satseen-src
+# rebuilds the copy with the fault in it.
+[[fault]]
+patch = "tests/faults/satseen_not_sticky.patch"
+build = "make satseen-src"
+fails = "bench:run/test=sat,satseen,seed=8"
+
+[[fault]]
+patch = "tests/faults/satseen_clear_ignored.patch"
+build = "make satseen-src"
+fails = "bench:run/test=sat,satseen,seed=8"
+
+[[fault]]
+patch = "tests/faults/satseen_core_reset_ignored.patch"
+build = "make satseen-src"
+fails = "bench:run/test=sat,satseen,seed=8"
+
+[[fault]]
+patch = "tests/faults/satseen_axi_reset_clears.patch"
+build = "make satseen-src"
+fails = "bench:run/test=sat,satseen,seed=8"
+
+[[fault]]
+patch = "tests/faults/satseen_one_edge_early.patch"
+build = "make satseen-src"
+fails = "bench:run/test=sat,satseen,seed=8"
+
+[[fault]]
+patch = "tests/faults/satseen_wrong_event.patch"
+build = "make satseen-src"
+fails = "bench:run/test=sat,satseen,seed=8"
+
+[[fault]]
+patch = "tests/faults/satseen_wrong_bit.patch"
+build = "make satseen-src"
+fails = "bench:run/test=sat,satseen,seed=8"
+
+[[fault]]
+patch = "tests/faults/metal_rev_zero.patch"
+build = "make satseen-src"
+fails = "bench:run/test=sat,satseen,seed=8"
+
+# Faults in the project's own checks of the metal-only layout
+# needs names the built files that make reads on its way to a check, as in the beam mute level's entries.
+[[fault]]
+name = "satseen_gate_foreign_input"
+build = "FAULT_IN=build/satseen/flow/lanes1/9_satseen.odb FAULT_OUT=build/satseen/flow/lanes1/9_satseen.odb openroad -exit -no_init tests/faults/foreign_mute_gate.tcl"
+command = "make satseen-bus-plan"
+says = "prec_out_data[0] is driven by logic"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb", "build/mute/flow/lanes1/8_mute.v", "build/satseen/flow/liberty/*.lib", "build/satseen/flow/lanes1/prec_slice.v", "build/satseen/flow/lanes1/*.odb"]
+
+[[fault]]
+name = "satseen_scan_chain_cut"
+build = "python3 tests/faults/broken_scan_chain.py --netlist build/satseen/flow/lanes1/9_satseen.v --chains build/mute/flow/lanes1/scan_chains.txt"
+command = "make satseen-scan-shift"
+says = "scan_shift: FAIL, 1 of 8 chains broken"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb", "build/mute/flow/lanes1/8_mute.v", "build/satseen/flow/liberty/*.lib", "build/satseen/flow/lanes1/prec_slice.v", "build/satseen/flow/lanes1/*.odb", "build/satseen/flow/lanes1/9_satseen.v"]
+
+[[fault]]
+name = "satseen_return_pins_swapped"
+build = "FAULT_IN=build/satseen/flow/lanes1/9_satseen.odb FAULT_OUT=build/satseen/flow/lanes1/9_satseen.odb openroad -exit -no_init tests/faults/swapped_return_pins.tcl"
+command = "make satseen-pin-order"
+says = "pin_order: FAIL, rtn_in[11] is out of bit order"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb", "build/mute/flow/lanes1/8_mute.v", "build/satseen/flow/liberty/*.lib", "build/satseen/flow/lanes1/prec_slice.v", "build/satseen/flow/lanes1/*.odb"]
+
+[[fault]]
+name = "satseen_ingest_buffer_no_reset"
+patch = "tests/faults/ingest_buffer_no_reset.patch"
+command = "make satseen-fourstate"
+says = "FAIL chan_in_ready is unknown"
+
+# The metal-only ECO's route stage routes the touched nets again before it judges the layout, about ten minutes
+[[fault]]
+name = "satseen_route_weak_driver"
+build = "FAULT_IN=build/satseen/flow/lanes1/9_1_satseen.odb FAULT_OUT=build/satseen/flow/lanes1/9_1_satseen.odb openroad -exit -no_init tests/eco_fault/weaken_driver.tcl"
+command = "make satseen-eco"
+says = "eco_satseen_route: FAIL"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb", "build/mute/flow/lanes1/8_mute.v", "build/satseen/flow/liberty/*.lib", "build/satseen/flow/lanes1/prec_slice.v", "build/satseen/flow/lanes1/*.odb"]
+
 # Hand-off views: built from the metal-only ECO's database by make handoff, committed by make handoff-views
 [[rebuilt]]
 committed = "views/prec_slice.lef"
