@@ -31,8 +31,8 @@ write_def $base.def
 write_verilog -remove_cells $physical $base.v
 puts "eco_mute_route: saved $out, $base.def and $base.v"
 
-# Judge both modes
-set left [judge $base]
+# Judge both modes, then each mode and corner in a session of its own
+set left [concat [judge $base] [judge_each_corner $out $base]]
 foreach item $left {
   puts "eco_mute_route: left: $item"
 }

@@ -29,28 +29,7 @@ write_verilog -remove_cells $physical $base.v
 puts "eco_satseen_route: saved $out, $base.def and $base.v"
 
 # Judge both modes, then each mode and corner in a session of its own
-# With both corners in one session the fast corner took slow clock latency, which hid a 9 ps hold miss from core_clk
-# into axi_clk that sign-off, one corner at a time, reports.
-set left [judge $base]
-foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
-  foreach corner {SS TT FF} {
-    set failed [catch {exec env JUDGE_CORNER=$corner JUDGE_MODE=$mode JUDGE_DB=$out JUDGE_SPEF=$base.spef JUDGE_SDC=$sdc \
-      JUDGE_REPORT=$report_dir/satseen_${mode}_$corner.txt openroad -exit -no_init -threads $thread_count \
-      [file dirname [info script]]/eco_judge.tcl 2>@1} output]
-    set found 0
-    foreach line [regexp -all -inline -line {^eco_judge: .*$} $output] {
-      puts $line
-      if {[regexp {^eco_judge: left: (.*)$} $line -> item]} {
-        lappend left $item
-        incr found
-      }
-    }
-    set judged [regexp -all -line {^eco_judge: .* worst (setup|hold) } $output]
-    if {($failed && !$found) || $judged != 2} {
-      lappend left "$mode $corner: the judgement session stopped"
-    }
-  }
-}
+set left [concat [judge $base] [judge_each_corner $out $base]]
 foreach item $left {
   puts "eco_satseen_route: left: $item"
 }

@@ -166,3 +166,22 @@ Not checked or open
   against the synthesized copy, passed.
 - The ECO was run on one start database. Its scripts handle neither removed
   registers nor changed clock pins, and stop with an error on either.
+
+Route judgement one corner at a time
+------------------------------------
+
+Until release 1.2 this stage's own judgement timed both corners in one
+session, which on the metal-only level hid a 9 ps hold miss that sign-off
+reported (runs/eco_satseen.rst, Hold on the read path). After release 1.2
+the per-corner judgement moved into flow/eco_route.tcl (judge_each_corner)
+and both ECO route stages call it, so this stage too times each mode and
+corner in a session of its own. The development build's ECO route stages
+ran again with it: 8_mute.odb, .def and .v, and 9_satseen.odb, .def and .v
+came out with the same hashes as before, and the stage printed::
+
+   eco_judge: func SS worst setup 10.6 ps
+   eco_judge: func FF worst hold 4.3 ps
+   eco_judge: shift FF worst hold 4.6 ps
+   eco_mute_route: no DRC marker, setup, hold, slew or capacitance violation left
+
+the same worst slacks as sign-off's slack check of this level.
