@@ -47,6 +47,15 @@ candidate                     sign-off out
 release 1.2          0ff6eaa  clean pair,     +10.6     0         +3.9      0         0      51.6%                release.rst,
                               three levels                                                                        spare_cells.rst,
                               and --release                                                                       eco_satseen.rst
+bench in processes   f163cca  function        n/a       n/a       n/a       n/a       n/a    n/a                  bench_build.rst
+                              checks, three
+                              levels
+metal-only faults    12d1f26  development     n/a       n/a       n/a       n/a       n/a    n/a                  bench_build.rst
+                              build, faults
+                              check
+ECO route judged a   591eb03  development     +10.6     0         +4.1      n/a       0      51.6%                eco_mute.rst
+corner at a time              build, ECO
+                              route stages
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
 The spare-cell and ECO 2 rows are development builds judged by sign-off, with

@@ -51,6 +51,23 @@ Release 1.2 is signed off. runs/release.rst records this build, the second
 clean build that gave the same hash at every stage and view, what changed
 in 1.2 and the earlier releases.
 
+Three later commits change the bench, the ECO route judgement and the
+metal-only level's sign-off configuration, not the RTL, the layouts or the
+views:
+
+- f163cca starts each test in a process of its own, so that the bench no
+  longer compiles as one C++ function: the metal-only level's bench builds in
+  40 s in place of 24 minutes, and all 36 runs of the three levels print the
+  same lines as in the release build (runs/bench_build.rst).
+- 12d1f26 gives prec_slice_satseen 13 faults of its own (runs/bench_build.rst).
+- 591eb03 makes the beam mute ECO's route stage judge each mode and corner in
+  a session of its own, as the metal-only ECO's does (runs/eco_mute.rst).
+
+They were judged on a development build whose stages equal the release
+build's by hash: the function checks of all three levels and the metal-only
+level's faults passed with the same items and figures. A clean build of
+them has not been made yet.
+
 ## Targets and results
 
 Every result comes from the release build of 0ff6eaa (LANES = 1), from the
@@ -102,34 +119,28 @@ models (their timing and power) is an estimate.
   (`+test=sat,satseen`). Only the sat, satseen, cross and mute runs saturate,
   so a core reset with SAT_SEEN set is tested only in test=satseen, and no
   test writes CLEAR_COUNTERS in the first three axi_clk edges of an AXI
-  reset. Its project checks are the beam mute level's scripts on its own
-  layout; their faults run at prec_slice and prec_slice_mute, not again at
-  prec_slice_satseen, whose sign-off lists no fault of its own (its faults
-  check is not applicable).
+  reset. Its 13 faults (runs/bench_build.rst) are not yet in a release
+  build's sign-off.
 - The metal-only ECO routes for about ten minutes however small the change,
   since the router redoes pin access and two passes over the whole die. A
   quicker route that held the other nets as special wires broke M3 corner
   spacing (runs/eco_satseen.rst).
-- The beam mute ECO's own route judgement times both corners in one session,
-  which hid a 9 ps hold miss on the metal-only level. The metal-only ECO
-  judges each corner alone, as sign-off does; the beam mute's judgement was
-  left as it is, and sign-off found no miss there.
 - Every axi_rst_n fall in the beam mute bench lies away from an axi_clk edge,
   so a fall close to an edge is not tested.
 - `make signoff` runs at most two sign-off runs side by side at -j 7, since
   three ran out of memory on this 47 GB machine.
-- CI took 1644 s on the release's records, above the 20 minutes aimed at.
-  Most of it is the C++ compile of the three levels' benches (their bench
-  checks took 330, 1001 and 1721 s side by side in a local run of .ci/run,
-  each of the twelve runs under a second): Verilator inlines every task that waits on a
-  clock into the bench's main process, which then compiles as one function
-  of about 160,000 lines at the metal-only level. Marking those tasks not to
-  be inlined is not supported by Verilator 5.046 for a task that reads the
-  bench's signals, so the fix is a bench whose drivers are processes of
-  their own; it has not been made.
+- CI took 1644 s on the release's records, above the 20 minutes aimed at,
+  most of it in compiling the three levels' benches. Since f163cca the
+  benches build in under a minute each, and a local run of .ci/run on a
+  clean clone of 12d1f26, with an empty HOME and beside two sign-off
+  runs, passed in 624 s (runs/bench_build.rst).
 - Hold slack inside the block is 3.9 to 4.3 ps at FF. It has been timed only
-  with the block alone, never flat inside a top, whose clock tree and
-  neighbouring wires can take a few ps of it.
+  with the block alone, never flat inside a top. The sign-off tool's notes
+  (`signoff help closing`, asap7 at 20,000 cells and more) found hold inside
+  another block 4 to 6 ps worse in flat timing of its top than alone, and
+  advise leaving that margin in the block; this block's margin is at the low
+  end of it, so a top may see hold misses of up to about 2 ps inside it.
+  Raising it changes the base layout and is left to a later release.
 - The macros are abstract models (fakeram, fakeregfile) with only a typical
   timing view, so their power, the drop and slack through them are estimates.
 - Three mutants survive, analysed as not observable or allowed by the
