@@ -135,7 +135,8 @@ prec_out_data is 36 bits (prec_slice interface specification, section Precoded
 out), and prec_out_valid and prec_out_ready make 38. Data and valid leave from
 the out_merge output register. From release 1.1 the sat, i and q bits pass one
 gate of the beam mute after it, whose inputs are the data flop and muted_q of
-the same register, so the bus still has one register stage. The pins are on M4
+the same register, so the bus still has one register stage. The check allows
+that gate only with the bit's own data flop and muted_q as its inputs. The pins are on M4
 on the east edge near y 87 um, above the bank columns.
 
 Holding the layers

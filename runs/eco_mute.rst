@@ -185,3 +185,25 @@ came out with the same hashes as before, and the stage printed::
    eco_mute_route: no DRC marker, setup, hold, slew or capacitance violation left
 
 the same worst slacks as sign-off's slack check of this level.
+
+Bus-plan rule for the mute gate
+-------------------------------
+
+From release 1.1 the bus-plan check allowed one gate after the output
+register on precoded out whose inputs all came from flops of out_merge. After
+release 1.2 it allows that gate only when its inputs are the bit's own data
+flop (the flop named after the pin) and u_out.muted_q. Run by hand on the
+development build's layouts, whose stages equal the release build's by hash:
+
+- the check passed on 7_eco.odb, 8_mute.odb and 9_satseen.odb;
+- with the mute gate of prec_out_data[0] rewired from muted_q to
+  u_out.mute_core_q[0] (tests/faults/foreign_mute_gate.tcl with
+  FAULT_SOURCE), the check failed with ``prec_out_data[0] is driven by logic
+  eco1_g1218``, where the previous rule had passed the same database;
+- with the gate rewired to the register block's beam_mute[0], as before, it
+  failed the same way.
+
+Both rewirings are faults of the two ECO levels (mute_gate_unit_register and
+satseen_gate_unit_register, with mute_gate_foreign_input and
+satseen_gate_foreign_input). They need the routed layout and run with
+--release, which has not been run since this change.

@@ -423,9 +423,10 @@ proc check_layers {bus nets layers} {
 
 # Check one port bus that a register closes at the unit's edge
 # Every input bit must reach flops or clock gates only, some of them in the unit, and every output bit must come
-# straight from one of the unit's flops through buffers and inverters. With gated set, an output bit may instead
-# come from one gate whose inputs all come straight from the unit's flops (the beam mute on precoded out).
-proc check_port_bus {bus patterns width unit layers {gated 0}} {
+# straight from one of the unit's flops through buffers and inverters. With gate_flops set, an output bit may
+# instead come from one gate whose inputs come straight from the bit's own output register (the flop named after
+# the pin) and from flops that match gate_flops, and from no other (the beam mute on precoded out).
+proc check_port_bus {bus patterns width unit layers {gate_flops ""}} {
   global block
   puts "$bus"
   set bterms {}
@@ -457,18 +458,26 @@ proc check_port_bus {bus patterns width unit layers {gated 0}} {
       lappend at_pins {*}[loaded $direct]
     } else {
       lassign [driver [$bterm getNet]] kind inst parity path
-      if {$gated && $kind eq "logic"} {
+      if {$gate_flops ne "" && $kind eq "logic"} {
         set sources {}
+        set own_register 0
         foreach iterm [$inst getITerms] {
           if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
           lassign [driver [$iterm getNet]] source_kind source
-          if {$source_kind ne "flop" || ![regexp $unit [plain [$source getName]]]} {
+          if {$source_kind ne "flop"} {
             set sources {}
             break
           }
+          set source_name [plain [$source getName]]
+          set own [expr {[regsub {\$.*$} $source_name ""] eq $name}]
+          if {!$own && ![regexp $gate_flops $source_name]} {
+            set sources {}
+            break
+          }
+          incr own_register $own
           lappend sources $source
         }
-        if {[llength $sources]} {
+        if {[llength $sources] && $own_register == 1} {
           lappend registers {*}$sources
           lappend at_pins {*}$sources
           lappend nets {*}$path
@@ -710,7 +719,8 @@ if {[catch {
   check_port_bus "channel in" {chan_in_data chan_in_valid chan_in_last chan_in_ready} 67 {^(u_ingest\.|chan_in_ready\$)} $short_run_layers
 
   # Precoded out
-  check_port_bus "precoded out" {prec_out_data prec_out_valid prec_out_ready} 38 {^(u_out\.|prec_out_(data\[\d+\]|valid)\$)} $short_run_layers 1
+  check_port_bus "precoded out" {prec_out_data prec_out_valid prec_out_ready} 38 {^(u_out\.|prec_out_(data\[\d+\]|valid)\$)} $short_run_layers \
+    {^u_out\.muted_q(\$|$)}
 } message]} {
   puts $::errorInfo
   item 0 "check stopped: $message"

@@ -149,6 +149,15 @@ says = "prec_out_data[0] is driven by logic"
 release = true
 needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb"]
 
+# The same gate fed from a register of the output unit other than its own output register and muted_q
+[[fault]]
+name = "mute_gate_unit_register"
+build = "FAULT_SOURCE='u_out.mute_core_q?0?*' FAULT_IN=build/mute/flow/lanes1/8_mute.odb FAULT_OUT=build/mute/flow/lanes1/8_mute.odb openroad -exit -no_init tests/faults/foreign_mute_gate.tcl"
+command = "make mute-bus-plan"
+says = "prec_out_data[0] is driven by logic"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb"]
+
 [[fault]]
 name = "mute_scan_chain_cut"
 build = "python3 tests/faults/broken_scan_chain.py --netlist build/mute/flow/lanes1/8_mute.v --chains build/mute/flow/lanes1/scan_chains.txt"

@@ -151,6 +151,15 @@ says = "prec_out_data[0] is driven by logic"
 release = true
 needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb", "build/mute/flow/lanes1/8_mute.v", "build/satseen/flow/liberty/*.lib", "build/satseen/flow/lanes1/prec_slice.v", "build/satseen/flow/lanes1/*.odb"]
 
+# The same gate fed from a register of the output unit other than its own output register and muted_q
+[[fault]]
+name = "satseen_gate_unit_register"
+build = "FAULT_SOURCE='u_out.mute_core_q?0?*' FAULT_IN=build/satseen/flow/lanes1/9_satseen.odb FAULT_OUT=build/satseen/flow/lanes1/9_satseen.odb openroad -exit -no_init tests/faults/foreign_mute_gate.tcl"
+command = "make satseen-bus-plan"
+says = "prec_out_data[0] is driven by logic"
+release = true
+needs = ["build/flow/liberty/*.lib", "build/flow/lanes1/prec_slice.v", "build/flow/lanes1/*.odb", "build/flow/lanes1/7_eco.v", "build/mute/flow/liberty/*.lib", "build/mute/flow/lanes1/prec_slice.v", "build/mute/flow/lanes1/*.odb", "build/mute/flow/lanes1/8_mute.v", "build/satseen/flow/liberty/*.lib", "build/satseen/flow/lanes1/prec_slice.v", "build/satseen/flow/lanes1/*.odb"]
+
 [[fault]]
 name = "satseen_scan_chain_cut"
 build = "python3 tests/faults/broken_scan_chain.py --netlist build/satseen/flow/lanes1/9_satseen.v --chains build/mute/flow/lanes1/scan_chains.txt"

@@ -2,7 +2,8 @@
 
 # Rewire the mute gate on prec_out_data[0] to take the BEAM_MUTE register bit straight from the register block,
 # in place of muted_q of the output register. The gate then has an input from outside u_out, which the bus plan
-# does not allow after the output register.
+# does not allow after the output register. With FAULT_SOURCE (a glob of a flop's name) the input moves to that
+# flop instead, such as u_out.mute_core_q[0], a register of the unit that the bus plan does not allow there either.
 source [file join [file dirname [info script]] .. .. flow netlist.tcl]
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
@@ -37,16 +38,17 @@ if {$victim eq ""} {
   error "foreign_mute_gate: [$gate getName] has no input apart from the data flop"
 }
 
-# Reconnect it to the register block's mute bit of beam 0
+# Reconnect it to the register block's mute bit of beam 0, or to the flop that FAULT_SOURCE names (a glob)
+set source_glob [expr {[info exists ::env(FAULT_SOURCE)] ? $::env(FAULT_SOURCE) : {beam_mute\[0\]$*}}]
 set flop ""
 foreach inst [$block getInsts] {
-  if {[is_flop $inst] && [string match {beam_mute\[0\]$*} [string map {\\ ""} [$inst getName]]]} {
+  if {[is_flop $inst] && [string match $source_glob [string map {\\ ""} [$inst getName]]]} {
     set flop $inst
     break
   }
 }
 if {$flop eq ""} {
-  error "foreign_mute_gate: no beam_mute\[0\] register in the database"
+  error "foreign_mute_gate: no register matching $source_glob in the database"
 }
 set output [expr {[$flop findITerm QN] ne "NULL" ? "QN" : "Q"}]
 set foreign [[$flop findITerm $output] getNet]

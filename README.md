@@ -111,10 +111,6 @@ models (their timing and power) is an estimate.
 - The beam mute level's bench runs the return-link scenario inside the resets
   run (`+test=resets,rtn`) to fit sign-off's twelve runs, so its random
   stimulus differs from the frozen bench's rtn run.
-- The relaxed bus-plan rule (one gate after the register on precoded out)
-  fails a gate fed from a register outside out_merge (a sign-off fault), but
-  it accepts a gate fed from any out_merge register, such as the mask flop
-  mute_core_q, not only from the output register and muted_q.
 - The metal-only level runs its new cases in the sat run
   (`+test=sat,satseen`). Only the sat, satseen, cross and mute runs saturate,
   so a core reset with SAT_SEEN set is tested only in test=satseen, and no
