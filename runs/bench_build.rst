@@ -106,3 +106,20 @@ judgement); four of them need the routed layout and run only with
 
 ``signoff run signoff/prec_slice_satseen.toml --only faults`` on the
 development build passed 9 of 9 in 483 s (4 planted only at a release).
+Then ``signoff run signoff/prec_slice_satseen.toml --release -j 7`` on the
+development build at 9a3c2c3 (the ECO route stages' stamps renewed by
+591eb03's run, with the same databases by hash) passed every check, faults
+13 of 13 in 1002 s, record 20 of 20, and ended::
+
+   SIGNOFF PASS prec_slice_satseen: 32 passed; not applicable: antenna, levels
+
+The bus-plan fault that 94eaa69 adds to both ECO levels
+(satseen_gate_unit_register, mute_gate_unit_register) came after this run.
+
+In the clean build of 94eaa69, ``signoff run`` with --release passed the
+faults check 14 of 14 at prec_slice_satseen and 15 of 15 at prec_slice_mute,
+the mute gate faults included, and its function checks took (seconds from
+the start of each run, three levels on two slots as make signoff runs them)
+bench 412, 305 and 521 s and mutants 834, 873 and 880 s at prec_slice,
+prec_slice_mute and prec_slice_satseen, against 1387 to 3436 s and 1690 to
+5453 s in the release build (runs/release.rst, After release 1.2).

@@ -56,6 +56,9 @@ metal-only faults    12d1f26  development     n/a       n/a       n/a       n/a 
 ECO route judged a   591eb03  development     +10.6     0         +4.1      n/a       0      51.6%                eco_mute.rst
 corner at a time              build, ECO
                               route stages
+clean build after    94eaa69  clean build,    +10.6     0         +3.9      0         0      51.6%                release.rst (After
+release 1.2                   three levels                                                                        release 1.2),
+                              and --release                                                                       bench_build.rst
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
 The spare-cell and ECO 2 rows are development builds judged by sign-off, with

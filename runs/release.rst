@@ -1,3 +1,44 @@
+After release 1.2
+=================
+
+Four commits after release 1.2 change the bench (f163cca, runs/bench_build.rst),
+give the metal-only level faults of its own (12d1f26), make the beam mute
+ECO's route stage judge each mode and corner alone (591eb03,
+runs/eco_mute.rst) and tighten the bus-plan rule for the mute gate (94eaa69).
+None of them changes the RTL, a flow stage's result or a view.
+
+A clean clone of 94eaa69 with an empty build folder and an empty HOME ran
+``make signoff THREADS=7`` (without --record, so that the record check
+compared the figures with runs/signoff.csv) in 122 minutes, exit status 0,
+with no stage rebuilt by hand and nothing committed during the run. It
+ended::
+
+   SIGNOFF PASS prec_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS prec_slice_satseen: 32 passed; not applicable: antenna, levels
+
+and the project's checks of the three layouts passed as in the release build
+(scan shift, pin order, bus plan, Vt mix, clock report and four-state reset,
+``360 passed, 0 failed``, on each level, and the floorplan check). ``make
+stage-hashes`` gave the same 48 lines as the release build of 0ff6eaa: every
+stage result and every view is the same. Then, on the same build, side by
+side at -j 7::
+
+   signoff run signoff/prec_slice_mute.toml --release
+   SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff run signoff/prec_slice_satseen.toml --release
+   SIGNOFF PASS prec_slice_satseen: 32 passed; not applicable: antenna, levels
+
+with faults 15 of 15 at prec_slice_mute and 14 of 14 at prec_slice_satseen
+(each in about 1,210 s), including the new mute gate faults, and record 21 of
+21 and 20 of 20. Then, alone at -j 14::
+
+   signoff run signoff/prec_slice.toml --release
+   SIGNOFF PASS prec_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with faults 4 of 4. .ci/run on a clean clone of 94eaa69 with an empty HOME,
+beside that run, passed in 722 s.
+
 Release 1.2
 ===========
 

@@ -51,27 +51,33 @@ Release 1.2 is signed off. runs/release.rst records this build, the second
 clean build that gave the same hash at every stage and view, what changed
 in 1.2 and the earlier releases.
 
-Three later commits change the bench, the ECO route judgement and the
-metal-only level's sign-off configuration, not the RTL, the layouts or the
-views:
+Four later commits change the bench (each test in a process of its own, so
+that it builds in under a minute: runs/bench_build.rst), the beam mute ECO's
+route judgement (each mode and corner alone), the bus-plan rule for the mute
+gate, and the faults of the ECO levels (15 at prec_slice_mute, 14 at
+prec_slice_satseen), but no RTL, layout or view; runs/release.rst (After
+release 1.2) lists them. A clean checkout of the last, 94eaa69, built by
+`make signoff` with an empty build folder and an empty HOME (122 minutes,
+exit status 0, the project's checks passing), gave the same hash at every
+stage and view as the release build. It ended as below, and `signoff run`
+with `--release` of each level on that build then ended as in the last
+three lines:
 
-- f163cca starts each test in a process of its own, so that the bench no
-  longer compiles as one C++ function: the metal-only level's bench builds in
-  40 s in place of 24 minutes, and all 36 runs of the three levels print the
-  same lines as in the release build (runs/bench_build.rst).
-- 12d1f26 gives prec_slice_satseen 13 faults of its own (runs/bench_build.rst).
-- 591eb03 makes the beam mute ECO's route stage judge each mode and corner in
-  a session of its own, as the metal-only ECO's does (runs/eco_mute.rst).
-
-They were judged on a development build whose stages equal the release
-build's by hash: the function checks of all three levels and the metal-only
-level's faults passed with the same items and figures. A clean build of
-them has not been made yet.
+```
+SIGNOFF PASS prec_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, rebuilt, levels
+SIGNOFF PASS prec_slice_satseen: 32 passed; not applicable: antenna, levels
+SIGNOFF PASS prec_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, rebuilt, levels
+SIGNOFF PASS prec_slice_satseen: 32 passed; not applicable: antenna, levels
+```
 
 ## Targets and results
 
 Every result comes from the release build of 0ff6eaa (LANES = 1), from the
-sign-off run of its level or the project's checks in that build.
+sign-off run of its level or the project's checks in that build; the clean
+build of 94eaa69 gave the same layouts and views, and its record checks
+passed against the same figures.
 runs/timing.rst, runs/timing_mute.rst and runs/timing_satseen.rst give the
 timing at every corner. The drop counts each macro's power from both its
 Liberty view and the specification's full-load estimate, so it is pessimistic
@@ -115,8 +121,7 @@ models (their timing and power) is an estimate.
   (`+test=sat,satseen`). Only the sat, satseen, cross and mute runs saturate,
   so a core reset with SAT_SEEN set is tested only in test=satseen, and no
   test writes CLEAR_COUNTERS in the first three axi_clk edges of an AXI
-  reset. Its 13 faults (runs/bench_build.rst) are not yet in a release
-  build's sign-off.
+  reset.
 - The metal-only ECO routes for about ten minutes however small the change,
   since the router redoes pin access and two passes over the whole die. A
   quicker route that held the other nets as special wires broke M3 corner
@@ -127,9 +132,9 @@ models (their timing and power) is an estimate.
   three ran out of memory on this 47 GB machine.
 - CI took 1644 s on the release's records, above the 20 minutes aimed at,
   most of it in compiling the three levels' benches. Since f163cca the
-  benches build in under a minute each, and a local run of .ci/run on a
-  clean clone of 12d1f26, with an empty HOME and beside two sign-off
-  runs, passed in 624 s (runs/bench_build.rst).
+  benches build in under a minute each; local runs of .ci/run on clean
+  clones with an empty HOME, beside sign-off runs, passed in 624 s
+  (12d1f26) and 722 s (94eaa69). CI on landing has not yet timed them.
 - Hold slack inside the block is 3.9 to 4.3 ps at FF. It has been timed only
   with the block alone, never flat inside a top. The sign-off tool's notes
   (`signoff help closing`, asap7 at 20,000 cells and more) found hold inside
