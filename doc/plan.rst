@@ -826,14 +826,24 @@ nets whose value the layout already carries, or carries inverted, so that the
 patch reuses the released logic wherever it can.
 
 eco_mute.tcl adds the patch, removes the gates that nothing reads any more,
-and places each new cell at the mean of its neighbours. Every start cell is
-locked while the new cells are legalized with a site of space on each side.
+and places each new cell at the mean of its nets, each net taken at the
+centre of its other cells. Twenty passes over the new cells let a chain of
+new gates settle between the start cells at its ends. Every start cell is
+locked while the new cells are legalized with two sites of space on each side.
 New registers become scan flops on the clock and scan enable leaves of their
 nearest unchanged register, and join the scan chain after it. Repair may
 change only new cells and nets, and a start cell that it resizes gets its own
-master back. The route script routes the touched nets again. When a start pin
-loses its access point it unroutes that net and runs the router again. It fails on any DRC marker
-and on any setup, hold, slew or capacitance violation in either mode.
+master back. Func hold is repaired with 25 ps more uncertainty from core_clk
+to axi_clk than the SDC gives, because the placement estimate reads those
+paths about 20 ps better than the routed tree does. Every start net whose
+wires on M2 (or vias to it) cross a new cell is routed again with the touched
+nets, clock nets excepted, since the incremental router keeps the wires of
+nets that it is not given and cannot clear a short against them. When a start
+pin loses its access point the route script unroutes that net and runs the
+router again. After routing, the gates on func setup paths within 10 ps of
+their limit move to SLVT in place, which leaves the wires as they are. The
+script fails on any DRC marker and on any setup, hold, slew or capacitance
+violation in either mode, judged one mode and corner at a time.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

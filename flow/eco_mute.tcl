@@ -200,28 +200,37 @@ foreach inst $added {
 }
 
 # Place each new cell at the mean of its placed neighbours
+# Each net counts once, at the centre of its other placed cells, so that a wide net does not outweigh the rest.
 proc neighbours_mean {inst} {
-  set sum_x 0
-  set sum_y 0
+  set sum_x 0.0
+  set sum_y 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set terms [$net getITerms]
     if {[llength $terms] > 40} continue
+    set net_x 0.0
+    set net_y 0.0
+    set net_count 0
     foreach other $terms {
       set neighbour [$other getInst]
       if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
       lassign [$neighbour getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      set net_x [expr {$net_x + $x}]
+      set net_y [expr {$net_y + $y}]
+      incr net_count
+    }
+    if {$net_count} {
+      set sum_x [expr {$sum_x + $net_x / $net_count}]
+      set sum_y [expr {$sum_y + $net_y / $net_count}]
       incr count
     }
   }
   if {$count == 0} {
     return {}
   }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
 set fresh [concat $added]
@@ -242,59 +251,15 @@ if {[llength $fresh]} {
   error "eco_mute: [llength $fresh] new cells have no placed neighbour"
 }
 
-# Move new cells out of crowded bins
-# The output FIFO's rows are the densest of the block, and new cells packed among them left the router with shorts
-# that it could not clear. Each new cell goes to the nearest bin whose cells fill at most half of it.
-set bin_size [expr {5 * $dbu}]
-set die [$block getDieArea]
-set bins_x [expr {[$die xMax] / $bin_size + 1}]
-set bins_y [expr {[$die yMax] / $bin_size + 1}]
-set fill [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} continue
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  lassign [$inst getLocation] x y
-  dict incr fill "[expr {$x / $bin_size}] [expr {$y / $bin_size}]" [expr {[$master getWidth] * [$master getHeight]}]
-}
-set bin_area [expr {$bin_size * $bin_size}]
-set core [$block getCoreArea]
-set moved_out 0
-foreach inst $added {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight]}]
-  lassign [$inst getLocation] x y
-  set home_x [expr {$x / $bin_size}]
-  set home_y [expr {$y / $bin_size}]
-  set found ""
-  for {set ring 0} {$ring <= 8 && $found eq ""} {incr ring} {
-    set best_distance -1
-    for {set i [expr {$home_x - $ring}]} {$i <= $home_x + $ring} {incr i} {
-      for {set j [expr {$home_y - $ring}]} {$j <= $home_y + $ring} {incr j} {
-        if {max(abs($i - $home_x), abs($j - $home_y)) != $ring} continue
-        if {$i * $bin_size < [$core xMin] || ($i + 1) * $bin_size > [$core xMax]} continue
-        if {$j * $bin_size < [$core yMin] || ($j + 1) * $bin_size > [$core yMax]} continue
-        set used [expr {[dict exists $fill "$i $j"] ? [dict get $fill "$i $j"] : 0}]
-        if {$used + $area > $bin_area / 2} continue
-        set distance [expr {abs($i - $home_x) + abs($j - $home_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best_distance $distance
-          set found [list $i $j]
-        }
-      }
-    }
-  }
-  if {$found eq ""} {
-    set found [list $home_x $home_y]
-  }
-  lassign $found i j
-  dict incr fill "$i $j" $area
-  if {$i != $home_x || $j != $home_y} {
-    $inst setLocation [expr {$i * $bin_size + $bin_size / 2}] [expr {$j * $bin_size + $bin_size / 2}]
-    incr moved_out
+# Settle the new cells among each other
+# Placed once, a new cell sees only the neighbours placed before it, and a chain of new gates between two groups of
+# start cells went back and forth between them. Each pass puts every new cell again at the mean of its neighbours,
+# new ones included.
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $added {
+    $inst setLocation {*}[neighbours_mean $inst]
   }
 }
-puts "eco_mute: $moved_out new cells moved out of bins that are more than half full"
 
 # Legalize the new cells only
 # Two sites on each side keep the pins of the locked start cells reachable, and spread the new cells out of the
@@ -530,6 +495,12 @@ set_dont_use $place_dont_use
 # placement estimate had kept under it.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_buffer_percent 1 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+
+# Repair func hold, with 25 ps more uncertainty from core_clk to axi_clk
+# The placement estimate puts core_clk 43 ps and axi_clk 22 ps later than the routed tree does, so a core_clk to
+# axi_clk path through new logic reads about 20 ps more hold slack here than after routing (s_axi_rdata[6]: +12.1
+# placed, -8.7 routed). The SDC's 58 ps are raised to 83 for this repair only.
+set_clock_uncertainty -hold 83 -from [get_clocks core_clk] -to [get_clocks axi_clk]
 repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 1 -skip_buffer_removal
 report_corners mute_placed $report_dir/mute_placed_slack.txt
 sta::redirect_file_begin $report_dir/mute_repaired_paths.txt
@@ -561,7 +532,7 @@ foreach net [$block getNets] {
 }
 
 # Count what changed
-set new_cells 0
+set added_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -570,13 +541,75 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  incr new_cells
+  lappend added_cells $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
       touch [$iterm getNet]
     }
   }
 }
+
+# Route again every start net that crosses a new cell on M1 or M2
+# A new cell stands where filler stood, often under start wires on M2, and the scan flops have M2 pins and
+# obstructions. The incremental router keeps the wires of nets that it was not given, and on the recovery base it
+# held 216 shorts and end-of-line markers against them through 64 iterations. Unrouting the nets whose M1 or M2
+# shapes, or V1 or V2 vias, overlap a new cell gives it the room. Clock nets keep their wires, so that the tree's
+# latencies stay as signed off.
+set grid_size [expr {2 * $dbu}]
+set footprints [dict create]
+foreach inst $added_cells {
+  set box [$inst getBBox]
+  for {set i [expr {[$box xMin] / $grid_size}]} {$i <= [$box xMax] / $grid_size} {incr i} {
+    for {set j [expr {[$box yMin] / $grid_size}]} {$j <= [$box yMax] / $grid_size} {incr j} {
+      dict lappend footprints "$i $j" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+proc over_new_cell {shape} {
+  set x0 [$shape xMin]
+  set y0 [$shape yMin]
+  set x1 [$shape xMax]
+  set y1 [$shape yMax]
+  for {set i [expr {$x0 / $::grid_size}]} {$i <= $x1 / $::grid_size} {incr i} {
+    for {set j [expr {$y0 / $::grid_size}]} {$j <= $y1 / $::grid_size} {incr j} {
+      if {![dict exists $::footprints "$i $j"]} continue
+      foreach box [dict get $::footprints "$i $j"] {
+        lassign $box left bottom right top
+        if {$x1 > $left && $x0 < $right && $y1 > $bottom && $y0 < $top} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  set path [odb::dbWirePath]
+  set found 0
+  while {!$found && [$paths getNextPath $path]} {
+    set path_shape [odb::dbWirePathShape]
+    while {!$found && [$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in {M1 M2}} {
+        set found [over_new_cell $shape]
+      }
+    }
+  }
+  if {$found} {
+    touch $net
+    incr crossing
+  }
+}
+puts "eco_mute: $crossing start nets cross a new cell on M1 or M2 and are routed again"
 
 # Route the touched nets again
 set routed 0
@@ -590,7 +623,7 @@ dict for {name net} $touched {
 set file [open $report_dir/mute_removed.txt w]
 puts $file [join [lsort $removed] "\n"]
 close $file
-puts "eco_mute: $new_cells cells added, [llength $removed] removed, $routed nets to route"
+puts "eco_mute: [llength $added_cells] cells added, [llength $removed] removed, $routed nets to route"
 global_route -end_incremental -congestion_report_file $report_dir/mute_congestion.rpt
 write_db $::env(MUTE_PLACED)
 puts "eco_mute: saved $::env(MUTE_PLACED) after [expr {[clock seconds] - $start}] s"

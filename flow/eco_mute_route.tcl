@@ -27,6 +27,13 @@ set physical {TAPCELL_ASAP7_75t_R}
 lappend physical {*}[filler_masters]
 set base [file rootname $out]
 write_db $out
+
+# Speed up the paths that the new loads slowed
+# The new loads on the output FIFO's pop and read-pointer nets took prec_out_ready to prec_out_data 10 ps slower than
+# on the start layout, 2.6 ps short at SS.
+set swapped [speed_up $out]
+puts "eco_mute_route: $swapped gates on func setup paths within 10 ps swapped to SLVT in place"
+write_db $out
 write_def $base.def
 write_verilog -remove_cells $physical $base.v
 puts "eco_mute_route: saved $out, $base.def and $base.v"

@@ -76,6 +76,24 @@ proc route_clean {} {
   return $markers
 }
 
+# Swap the gates of near-critical func setup paths to SLVT in place
+# Another session extracts the saved database and lists the gates, since extraction here would reorder the wires
+# and every net would then read as routed again. Each flavour of a gate has the same footprint and pins, so the
+# routing stays as it is. Returns the gates swapped.
+proc speed_up {out} {
+  global eco_route_dir thread_count
+  set output [exec env SPEED_DB=$out SPEED_SPEF=[file rootname $out]_speed.spef openroad -exit -no_init \
+    -threads $thread_count $eco_route_dir/eco_speed.tcl 2>@1]
+  if {![regexp -line {^eco_speed: (\d+) gates listed$} $output -> count]} {
+    error "$::eco_name\_route: the speed-up session stopped"
+  }
+  set db [ord::get_db]
+  foreach {-> name master} [regexp -all -inline -line {^eco_speed: (\S+) (\S+_ASAP7_75t_SL)$} $output] {
+    [$::block findInst $name] swapMaster [$db findMaster $master]
+  }
+  return $count
+}
+
 # Judge both modes on the extraction of the new wires
 # Returns the setup, hold, slew and capacitance violations left.
 proc judge {base} {
@@ -86,6 +104,7 @@ proc judge {base} {
   read_spef -corner slow $base.spef
   read_spef -corner fast $base.spef
   set left {}
+  set ::clock_tree_built 1
   foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
     read_sdc $sdc
     report_corners ${eco_name}_$mode $report_dir/${eco_name}_${mode}_slack.txt

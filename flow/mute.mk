@@ -62,7 +62,7 @@ $(MUTE_PLACED): $(FLOW_STAMP_DIR)/mute_eco
 	  (grep -v STA-1212 $(MUTE_STAGE_DIR)/eco_mute.log | grep -v "^\[INFO" | tail -30; exit 1)
 	@grep -E "^eco_mute:" $(MUTE_STAGE_DIR)/eco_mute.log | grep -v -E " in scan chain | leaf of "
 
-$(eval $(call flow_stamp,mute_route,$(MUTE_PLACED) flow/eco_mute_route.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/libraries.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
+$(eval $(call flow_stamp,mute_route,$(MUTE_PLACED) flow/eco_mute_route.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/eco_speed.tcl flow/one_corner.tcl flow/libraries.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
 $(MUTE_DB): $(FLOW_STAMP_DIR)/mute_route
 	$(MUTE_ENV) /usr/bin/time -f "eco_mute_route: %e s" $(OPENROAD_RUN) flow/eco_mute_route.tcl > $(MUTE_STAGE_DIR)/eco_mute_route.log 2>&1 || \
 	  (grep -v STA-1212 $(MUTE_STAGE_DIR)/eco_mute_route.log | grep -v "^\[INFO" | tail -30; exit 1)

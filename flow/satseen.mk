@@ -67,7 +67,7 @@ $(SATSEEN_PLACED): $(FLOW_STAMP_DIR)/satseen_eco
 	  (grep -v STA-1212 $(SATSEEN_STAGE_DIR)/eco_satseen.log | grep -v "^\[INFO" | tail -30; exit 1)
 	@grep -E "^eco_satseen:" $(SATSEEN_STAGE_DIR)/eco_satseen.log
 
-$(eval $(call flow_stamp,satseen_route,$(SATSEEN_PLACED) flow/eco_satseen_route.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/libraries.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
+$(eval $(call flow_stamp,satseen_route,$(SATSEEN_PLACED) flow/eco_satseen_route.tcl flow/eco_route.tcl flow/eco_judge.tcl flow/one_corner.tcl flow/libraries.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
 $(SATSEEN_DB): $(FLOW_STAMP_DIR)/satseen_route
 	$(SATSEEN_ENV) /usr/bin/time -f "eco_satseen_route: %e s" $(OPENROAD_RUN) flow/eco_satseen_route.tcl > $(SATSEEN_STAGE_DIR)/eco_satseen_route.log 2>&1 || \
 	  (grep -v STA-1212 $(SATSEEN_STAGE_DIR)/eco_satseen_route.log | grep -v "^\[INFO" | tail -30; exit 1)

@@ -215,33 +215,115 @@ The stream buffers' core-reset recovery (runs/core_reset_recovery.rst) changed
 the frozen RTL, so the base layout was built again by the frozen flow and the
 beam mute ECO applied again by its own scripts, on a development build of
 2bc234c. The base routed with 0 violations and its sign-off run passed every
-check but the record. The beam mute did not route clean::
+check but the record. With the scripts of release 1.2 the beam mute did not
+route clean::
 
    eco_mute: 898 cells added, 118 removed, 1276 nets to route
    mute_route: u_out.mem\[29\]\[7\]$_DFFE_PP_/D has no access point, net net7784 is routed again
    mute_route: round 1, 165 nets named by markers routed again
-   mute_route: round 2, 165 nets named by markers routed again
-   mute_route: round 3, 165 nets named by markers routed again
    eco_mute_route: routed after 3319 s, 216 DRC markers
    eco_mute_route: left: func setup u_out.muted_q$_SDFFE_PP0P_/D -49.8 ps
-   eco_mute_route: left: func SS setup prec_out_data[14]$_SDFFE_PP0P_/D -0.5 ps
 
 The router held 216 violations through its last 30 iterations and each of
-the three rounds (mostly M2: 78 end-of-line keep-out, 63 shorts, 18
-end-of-line spacing). 156 of the 216 markers lie on the footprints of new
-cells, 113 of them on the mask gates (eco1_g), 32 on the new mask flops and
-muted_q, and 11 on the buffers that isolate start nets. They gather in two places: a strip
-5 um wide along the east edge of ingest RAM 1 (x 141.5 to 147 um, y 105 to
-132 um), which holds 784 cells, 158 of them new, and a patch by the east edge
-at x 185 to 200 um, y 105 to 125 um, where 206 new cells join 564. Before the
-ECO those places were 41% and 36% full. The placement estimate met setup by
-10.2 ps, so the miss at muted_q comes with the detours around the markers.
+three rounds, mostly on M2 (78 end-of-line keep-out, 63 shorts, 18
+end-of-line spacing), and 156 of them on the footprints of new cells. From
+the fifth iteration on, each iteration took no time: the router found nothing
+that it was allowed to move. The shorts were between start wires and new
+cells' pins (_00188_ on M2 across the new flop u_out.mute_core_q[6], whose
+SDFHx1 has M2 pins and obstructions). A new cell stands where filler stood,
+under start wires, and the incremental router keeps the wires of the nets
+that it is not given. Two trials on the placed database of the second run
+settled it:
 
-A second run moved new cells out of bins more than 40% full instead of half
-full and padded them by three sites instead of two. It moved 662 cells
-against 661, and the first route of the touched nets ended at 230
-violations, so the change was dropped and the run stopped in its first
-round. The cause is not found yet, since spreading the new cells further did
-not lower the count. prec_slice_mute and prec_slice_satseen therefore have
-no layout at this point, and `make signoff` stops at the beam mute's route
-stage.
+=============================================  ============  =======  ===========
+nets unrouted before the detailed route        nets          markers  route time
+=============================================  ============  =======  ===========
+none (the touched nets only)                   0             230      n/a
+every net with a cell in the two crowded       2,134         0        865 s
+places (x 140 to 149 um, x 183 to 202 um)
+every net of the layout                        61,248        0        1,211 s
+every start net with M2 wire or a V1 or V2     666           0        901 s
+via over a new cell
+=============================================  ============  =======  ===========
+
+eco_mute.tcl now unroutes every start net with M2 wire, or a V1 or V2 via,
+over a new cell, clock nets excepted, and global routing routes them with the
+touched nets.
+
+With the markers gone the miss at muted_q stayed (-57.8 ps), so it was not a
+detour. The path's gates went back and forth across 40 um: each new cell sat
+at the mean of the cells placed before it, and was then moved to the nearest
+5 um bin less than half full, up to 40 um away, since the output FIFO's rows
+are full beyond that. The mask lookup into muted_q crossed from x 147 to x 187
+um and back six times, each hop a load of 9 to 13 fF on an x1 gate. The bin
+rule had been added in the first ECO runs against router shorts in those rows,
+which were the same start wires over new cells. It is gone. Each new cell
+is now placed at the mean of its nets, each net at the centre of its other
+cells, and twenty passes over all new cells let a chain settle between its
+ends. Placed trials, judged at SS with the placement estimate:
+
+==============================================  ===========  ============  =============
+placement of the new cells                      wire (HPWL)  longest net   muted_q slack
+==============================================  ===========  ============  =============
+mean of pins, twenty passes, half-full bins      23,962 um    137 um        -29.8 ps
+mean of nets, twenty passes, half-full bins      21,844 um    136 um        -9.2 ps
+mean of nets, one pass, half-full bins           21,746 um    137 um        -11.3 ps
+mean of nets, twenty passes, 3/4-full bins       11,959 um    89 um         +19.0 ps
+mean of nets, twenty passes, no bins             12,499 um    89 um         +29.0 ps
+==============================================  ===========  ============  =============
+
+Routed without bins, the ECO missed hold by 8.7 ps at FF on s_axi_rdata[6]
+(core_clk to axi_clk through the new BEAM_MUTE read mux), which read +12.1 ps
+at placement. The placement estimate puts core_clk 43 ps and axi_clk 22 ps
+later than the routed tree, so that path reads about 20 ps better there. A
+hold margin of 30 ps on every path fixed it but put a hold buffer into
+muted_q's D, which then missed setup by 26.8 ps. The func hold repair now
+raises the SDC's 58 ps of core_clk to axi_clk uncertainty to 83 ps for itself
+only. The last miss was prec_out_ready into prec_out_data[14] and [2], -2.6
+ps, a start path 10 ps slower than on the start layout because the output
+FIFO's pop and read-pointer nets gained new loads. After routing, a session
+of its own lists the gates of the func setup paths within 10 ps at SS, and
+the route script swaps them to SLVT in place, which leaves the wires as they
+are. Extraction reorders a net's wires in the database, so it must not run
+in the session that saves the layout: one trial did, and every net of the
+layout then differed from the start layout in the DEF.
+
+Development runs on the recovery base, each judged one mode and corner at a
+time on the route script's extraction:
+
+=====  ==========================================  =======  ==========  =========  ===========
+run    change                                      markers  setup, SS   hold, FF   start nets
+                                                                                   routed again
+=====  ==========================================  =======  ==========  =========  ===========
+1      scripts of release 1.2                      216      -49.8       n/a        n/a
+2      bins 40% full, three sites of padding       230      stopped     stopped    n/a
+3      start nets over new cells unrouted          0        -57.8       0.0        n/a
+4      twenty passes, mean of pins                 0        -57.8       -6.3       1,145
+5      mean of nets, no bins                       0        +2.5        -8.7       1,197
+6      hold margin 30 ps, clock nets kept          0        -26.8       +3.2       1,161
+7      hold margin 6 ps, 83 ps core_clk to         0        -2.6        +3.2       n/a
+       axi_clk
+8      gates within 10 ps swapped to SLVT,         0        +11.8       +3.2       61,759
+       extracted in the saving session
+9      the same, listed by a session of its own    0        +11.8       +3.2       1,134
+=====  ==========================================  =======  ==========  =========  ===========
+
+Start nets routed again count the start nets whose wires differ from the
+start layout's DEF, and those removed, compared net by net with a script
+outside the repository. Runs 3 and 7 were not compared. signoff's own figure
+for run 9 (start_nets_rerouted, from nets_rerouted - cells_added) is 1,123,
+against the goal of at most 1,200. A partial sign-off run of run 9's layout
+(frozen, goals, placement, routing, slack, electrical, clocks, equiv,
+structure and crossings) passed every check it ran but goals, which failed
+only on the bench figures that a run without the bench cannot measure.
+Run 9's figures:
+
+::
+
+   eco_mute: 849 cells added, 116 removed, 1885 nets to route
+   eco_mute: 645 start nets cross a new cell on M1 or M2 and are routed again
+   eco_mute_route: routed after 513 s, 0 DRC markers
+   eco_mute_route: 49 gates on func setup paths within 10 ps swapped to SLVT in place
+   eco_judge: func SS worst setup 11.8 ps
+   eco_judge: func FF worst hold 3.2 ps
+   eco_mute_route: no DRC marker, setup, hold, slew or capacitance violation left
