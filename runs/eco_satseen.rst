@@ -161,3 +161,23 @@ the six judgement sessions about 4. The router redoes pin access for the
 whole design and makes two passes over the die however few nets changed, so
 a route of 16 nets still takes about ten minutes. On a quiet machine the same route took 13.8 and 13.9 minutes for the
 trial changes above.
+
+On the recovery base
+--------------------
+
+The metal-only ECO ran again by its own scripts on the beam mute's layout of
+the recovery base (runs/eco_mute.rst, On the recovery base), in the
+development build of 09cf510. The patch now takes 9 spares, and the read
+data register's rewired input goes behind two spare buffers for hold, as
+before::
+
+   eco_spares: 4 gates copied map onto 6 spare gates (AO21x1_ASAP7_75t_R 2, AOI21x1_ASAP7_75t_R 1, INVx1_ASAP7_75t_R 2, NAND2x1_ASAP7_75t_R 1) and 1 spare flop
+   eco_satseen: 9 spares taken, 1 pins rewired behind 2 hold buffers, 18 nets touched
+   eco_satseen_route: routed after 422 s, 0 DRC markers
+   eco_judge: func SS worst setup 11.8 ps
+   eco_judge: func FF worst hold 3.2 ps
+   eco_satseen_route: no DRC marker, setup, hold, slew or capacitance violation left
+
+The hand-off views in views/ were built from this layout by `make
+handoff-views` (a9dc6f1). Their LEF and pin file are unchanged, and the
+Liberty views changed with the new timing.

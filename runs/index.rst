@@ -69,6 +69,14 @@ ECO 1 on the         2bc234c  ECO route       -49.8     n/a       n/a       n/a 
 recovery base run 1
 ECO 1 on the         (work    ECO route,      n/a       n/a       n/a       n/a       230    n/a                  eco_mute.rst
 recovery base run 2  tree)    stopped
+ECO 1 on the         (work    ECO route       -57.8     n/a       0.0       n/a       0      n/a                  eco_mute.rst
+recovery base run 3  tree)
+ECO 1 on the         (work    ECO route       +2.5      n/a       -8.7      n/a       0      n/a                  eco_mute.rst
+recovery base run 5  tree)
+ECO 1 on the         09cf510  ECO route       +11.8     n/a       +3.2      n/a       0      n/a                  eco_mute.rst
+recovery base run 9
+ECO 2 on the         09cf510  ECO route       +11.8     n/a       +3.2      n/a       0      n/a                  eco_satseen.rst
+recovery base
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
 The spare-cell, ECO 2 and recovery base rows are development builds judged

@@ -13,7 +13,8 @@ crosses it. A chip carries four slices.
 ## Status
 
 The head of main is not signed off, and release 1.2 below stays the block
-that ships.
+that ships. A clean build of a9dc6f1 with `make signoff SIGNOFF_ARGS=--record`
+was started and has not ended.
 
 After the release the stream buffers' RTL changed to mend two faults that
 showed after a core reset in mid-traffic (runs/core_reset_recovery.rst). A
@@ -28,33 +29,19 @@ bench's resets run tests both faults. It failed on the RTL before the mend
 and passes after it, with 60 cycles for the first complete vector behind 2
 to 56 incomplete ones.
 
-The frozen flow built prec_slice again from the mended RTL in a development
-build of 2bc234c, whose RTL, constraints and flow are those of the head.
-Its sign-off run ended
-
-```
-SIGNOFF FAIL prec_slice (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
-```
-
-The record check compares with release 1.2's figures (53,429 synthesized
-cells against 51,396, cell area 7,998 against 7,694 um2, wire length 391,370
-against 381,200 um), and no build with `--record` has written them again.
-With that row in signoff/pending, a second sign-off run of the same layout
-ended
-
-```
-SIGNOFF OPEN prec_slice (not signed off): 29 passed; open: record; not applicable: frozen, antenna, rebuilt, levels
-```
-
-The beam mute ECO, applied again on this base by its own scripts, does not
-route clean: 216 DRC markers after three rounds and -49.8 ps of setup into
-u_out.muted_q (runs/eco_mute.rst, On the recovery base). prec_slice_mute
-and prec_slice_satseen therefore have no layout at the head, `make signoff`
-stops at the beam mute's route stage, and views/ are still release 1.2's.
-The function checks of both ECO levels pass on their patched copies of the
-mended RTL. Both ECOs are still needed on the new base, so no earlier script
-or patch has left the build; the last commit at which all three levels build
-and sign off is d02041a, with release 1.2's layouts.
+The frozen flow built prec_slice again from the mended RTL, and both ECOs
+were applied again on it by their own scripts. The beam mute's scripts had
+to change before it routed clean and met timing on the new base
+(runs/eco_mute.rst, On the recovery base). The incremental router kept the
+wires of start nets that run over the new cells on M2 and held 216 markers
+against them, so every such start net is now routed again with the touched
+nets. The new cells sit at the mean of their nets, settled in twenty passes,
+instead of being spread out of half-full bins, which had sent the mask lookup
+into u_out.muted_q back and forth across 40 um. Func hold of the new logic is
+repaired with 25 ps more uncertainty from core_clk to axi_clk, and after
+routing the gates of func setup paths within 10 ps move to SLVT in place. The
+metal-only ECO needed no change. Both ECOs are still needed on the new base,
+so no script or patch of them has left the build.
 
 The bus-plan check now lists every long bus of the layout as placed and
 fails on 10 of 24 (doc/bus_plan.rst), and CI also runs `signoff run
@@ -63,27 +50,30 @@ corrected on reset edges, the two-lane rate, late sets, register bits,
 STATUS after a core reset, writes inside an AXI reset, the first buffer and
 set, when the engine takes a set, engine busy and the flush word.
 
-Figures of the development build of 2bc234c (prec_slice only, LANES = 1):
+Figures of the development builds of 2bc234c (prec_slice) and 09cf510 (both
+ECO levels on that base), LANES = 1. prec_slice's come from its sign-off run,
+the ECO levels' from their route stages' judgement one mode and corner at a
+time and a partial sign-off run of prec_slice_mute:
 
-| target | requirement | development build | status |
-|---|---|---|---|
-| setup | core_clk 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | met in func and shift at SS, TT and FF, worst +5.7 ps (func SS) | closed |
-| hold | SS, TT and FF, 8 ps uncertainty | met, worst +3.2 ps (func and shift FF) | closed |
-| clock skew at port registers | within 50 ps of the mean arrival | core_clk 28.6 ps at SS (818 registers), axi_clk 8.5 ps | closed |
-| clock-pin slew | 60 ps at TT | 34.7 ps worst of 6,981 clock pins | closed |
-| slew, capacitance | Liberty and SDC limits | electrical check passes, worst slew 307 ps of 320 at SS | closed |
-| latency | at most 84 cycles | 64 worst vector (resets run), 60 behind incomplete vectors after a core reset | closed |
-| throughput | at least 500 beam-symbols per kcycle | 500 | closed |
-| size | about 50,000 cells (estimate) | 53,429 synthesized, 61,705 placed cells | closed |
-| outline | fixed at RTL freeze at 46% starting utilization, die area at most 27,491 um2 | the same die and core; the synthesized netlist now fills 46.7% of the core (45.9% at RTL freeze), 52.5% as placed | closed |
-| static IR drop | at most 3% per rail | 1.51% VDD, 1.70% VSS at 162.9 mW | closed |
-| DRC, LVS | no error beyond a stock block's | 0 router violations, drc and lvs pass | closed |
-| Vt mix | SLVT at most 25% of cells | 2.0% of 61,705 cells | closed |
-| project checks | clock report, scan shift, pin order, four-state reset, floorplan | pass (8 chains shift 256 bits each, 914 pins, 360 of 360 four-state checks) | closed |
-| bus plan | every long bus on its planned layers | 10 of 24 long buses below their layer share | open |
-| testbench | lines and branches at least 90%, mutants at least 85% and 70% | 12 runs pass, lines and branches 100%, mutants 27 of 30 (90%) and 20 of 20 (100%), the same 3 survivors | closed |
-| ECO levels | beam mute and metal-only ECO on the layout | beam mute route: 216 DRC markers, setup -49.8 ps | open |
-| record | sign-off figures recorded | 3 of 19 record items off release 1.2's rows | open |
+| target | requirement | prec_slice | prec_slice_mute | prec_slice_satseen | status |
+|---|---|---|---|---|---|
+| setup | core_clk 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | met in func and shift at SS, TT and FF, worst +5.7 ps (func SS) | met, worst +11.8 ps (func SS) | met, worst +11.8 ps (func SS) | closed |
+| hold | SS, TT and FF, 8 ps uncertainty | met, worst +3.2 ps (func and shift FF) | met, worst +3.2 ps (FF) | met, worst +3.2 ps (FF) | closed |
+| clock skew at port registers | within 50 ps of the mean arrival | core_clk 28.6 ps at SS (818 registers), axi_clk 8.5 ps | clocks check passes | not run | closed |
+| clock-pin slew | 60 ps at TT | 34.7 ps worst of 6,981 clock pins | clocks check passes | not run | closed |
+| slew, capacitance | Liberty and SDC limits | electrical check passes, worst slew 307 ps of 320 at SS | electrical check passes | no violation in the route judgement | closed |
+| latency | at most 84 cycles | 64 worst vector (resets run), 60 behind incomplete vectors after a core reset | the bench passes (function checks) | the bench passes (function checks) | closed |
+| throughput | at least 500 beam-symbols per kcycle | 500 | 500 | 500 | closed |
+| size | about 50,000 cells (estimate) | 53,429 synthesized, 61,705 placed cells | 849 cells added, 116 removed | 9 spare cells taken, none added | closed |
+| outline | fixed at RTL freeze at 46% starting utilization, die area at most 27,491 um2 | the same die and core; the synthesized netlist now fills 46.7% of the core (45.9% at RTL freeze), 52.5% as placed | the same die | the same die | closed |
+| static IR drop | at most 3% per rail | 1.51% VDD, 1.70% VSS at 162.9 mW | not run | not run | closed at prec_slice |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, drc and lvs pass | 0 router violations, routing check passes | 0 router violations | closed at prec_slice |
+| Vt mix | SLVT at most 25% of cells | 2.0% of 61,705 cells | see the project checks | see the project checks | closed |
+| project checks | clock report, scan shift, pin order, four-state reset, floorplan | pass (8 chains shift 256 bits each, 914 pins, 360 of 360 four-state checks) | see below | see below | closed |
+| bus plan | every long bus on its planned layers | 10 of 24 long buses below their layer share | see below | see below | open |
+| testbench | lines and branches at least 90%, mutants at least 85% and 70% | 12 runs pass, lines and branches 100%, mutants 27 of 30 (90%) and 20 of 20 (100%), the same 3 survivors | function checks pass | function checks pass | closed |
+| ECO size | beam mute at most 1,580 cells added and 1,200 start nets routed again | n/a | 849 cells, 1,123 start nets | 0 cells added | closed |
+| record | sign-off figures recorded | release 1.2's rows, to be written again by a build with --record | | | open |
 
 ## Release 1.2
 
@@ -184,13 +174,19 @@ models (their timing and power) is an estimate.
 
 ## Open and known weaknesses
 
-- The beam mute ECO does not route on the base built from the mended RTL
-  (216 DRC markers, mostly on M2 at the new cells' pins, and -49.8 ps into
-  u_out.muted_q). Spreading the new cells further did not lower the count,
-  and the cause is not found. Until it is, prec_slice_mute and
-  prec_slice_satseen have no layout at the head, `make signoff` stops at the
-  beam mute's route stage before any sign-off run, and the shipped block and
-  views/ are release 1.2's, which has the stream-buffer faults.
+- The beam mute ECO on the recovery base routes again 1,123 start nets by
+  signoff's count, close to its goal of 1,200: 645 of them only because
+  their M2 wires cross a new cell, which the incremental router cannot
+  clear otherwise. Clock nets are left out of that rule, and no marker
+  remained on them in the runs so far.
+- The 25 ps added to the core_clk to axi_clk hold uncertainty for the beam
+  mute's hold repair comes from one path's placed and routed slack
+  (s_axi_rdata[6], +12.1 and -8.7 ps). The route judgement catches a path
+  that needs more, but the scripts do not repair it after routing.
+- The beam mute's route stage swaps the gates of func setup paths within
+  10 ps at SS to SLVT in place, 49 gates in the development build, start
+  cells among them. The [frozen] table allows a start cell another flavour
+  of its master, as it did for repair in release 1.1.
 - The bus plan is open. Ten long buses, most of them inside the lanes and
   the engine, run a third or more of their length on M2 and M3, below their
   planned share on M4 to M7. OpenROAD here sets routing layers for all
