@@ -150,10 +150,10 @@ Picture
 .. image:: layout_mute.png
    :alt: ECO layout, added cells in magenta
 
-runs/layout_mute.png is the ECO layout with the 834 added cells in magenta
-(`make mute-picture`). They lie in the north-east quarter, around the output
-FIFO, the AXI registers and the east pins. The 119 removed cells are not
-drawn.
+runs/layout_mute.png is the ECO layout on the recovery base, from the
+development build of 09cf510, with the 849 added cells in magenta (`make
+mute-picture`). They lie in the north-east quarter, around the output FIFO,
+the AXI registers and the east pins. The 116 removed cells are not drawn.
 
 Not checked or open
 -------------------
