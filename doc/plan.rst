@@ -819,9 +819,11 @@ mute-gds    gds.py                      8_mute.gds
 
 eco_patch.py matches the registers of the two netlists by name, and by next
 state where synthesis named them differently. It evaluates every net of the
-old netlist, the new one and the layout on 16,384 random patterns, with the
+old netlist, the new one and the layout on 24,576 patterns, with the
 registers, ports and macro pins as inputs, and takes an endpoint whose value
-differs as changed. It copies each changed cone from the new netlist down to
+differs as changed. 16,384 patterns are even, 4,096 are mostly ones and 4,096
+mostly zeros (each input one with probability 15/16 or 1/16), so that a wide
+counter reaches its full and empty values. It copies each changed cone from the new netlist down to
 nets whose value the layout already carries, or carries inverted, so that the
 patch reuses the released logic wherever it can.
 

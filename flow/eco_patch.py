@@ -205,7 +205,9 @@ def evaluate(function, inputs, mask):
 class Simulator:
     """Random-pattern values of every net, with registers, ports and macro pins as named inputs."""
 
-    width = 16384
+    uniform_width = 16384
+    biased_width = 4096
+    width = uniform_width + 2 * biased_width
 
     def __init__(self, netlist, flop_label):
         self.netlist = netlist
@@ -216,7 +218,19 @@ class Simulator:
     def leaf(self, *key):
         text = "|".join(hex(part) if isinstance(part, int) else str(part) for part in key)
         seed = int.from_bytes(hashlib.sha256(text.encode()).digest()[:8], "little")
-        return random.Random(seed).getrandbits(self.width)
+        generator = random.Random(seed)
+        value = generator.getrandbits(self.uniform_width)
+
+        # Add patterns that are mostly ones and mostly zeros
+        # Even patterns almost never fill a wide counter, and a layout net that differed from the wanted value only
+        # while SAT_COUNT was saturated was taken as equal.
+        dense = ~0
+        sparse = ~0
+        for _ in range(4):
+            dense &= ~generator.getrandbits(self.biased_width)
+            sparse &= generator.getrandbits(self.biased_width)
+        dense = ~dense & ((1 << self.biased_width) - 1)
+        return value | (dense << self.uniform_width) | (sparse << (self.uniform_width + self.biased_width))
 
     def net(self, bit):
         stack = [bit]

@@ -160,10 +160,11 @@ Not checked or open
 
 - nets_rerouted as signoff reports it (1,405) is above 2% of the nets; the goal
   is set on the start nets that the ECO touches (571).
-- eco_patch.py takes a changed endpoint from 16,384 random patterns, and a net
-  as reusable when its values match. A difference that no pattern reaches
-  would be missed there; sign-off's equiv check, which proves the ECO netlist
-  against the synthesized copy, passed.
+- eco_patch.py takes a changed endpoint from random patterns, and a net as
+  reusable when its values match. A difference that no pattern reaches would
+  be missed there, and on the recovery base the metal-only patch took such a
+  net (runs/eco_satseen.rst, On the recovery base); sign-off's equiv check,
+  which proves the ECO netlist against the synthesized copy, is what decides.
 - The ECO was run on one start database. Its scripts handle neither removed
   registers nor changed clock pins, and stop with an error on either.
 

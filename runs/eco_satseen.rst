@@ -167,17 +167,38 @@ On the recovery base
 
 The metal-only ECO ran again by its own scripts on the beam mute's layout of
 the recovery base (runs/eco_mute.rst, On the recovery base), in the
-development build of 09cf510. The patch now takes 9 spares, and the read
-data register's rewired input goes behind two spare buffers for hold, as
-before::
+development build of 09cf510. It routed clean and met timing, but sign-off's
+equiv and rtl checks failed on it::
 
-   eco_spares: 4 gates copied map onto 6 spare gates (AO21x1_ASAP7_75t_R 2, AOI21x1_ASAP7_75t_R 1, INVx1_ASAP7_75t_R 2, NAND2x1_ASAP7_75t_R 1) and 1 spare flop
+   FAIL  equiv        4 of 6 items passed, 994 s
+           fail registers: 31 of 7006 registers' next states differ from the synthesised netlist: s_axi_rdata[0], ...
+   FAIL  rtl          5 of 6 items passed, 1198 s
+           fail registers: 1 of 7078 registers' next states differ from the RTL: s_axi_rdata[16]
+
+The patch had given SAT_SEEN's next state the layout net _19745_ in place
+of event_q[7] inverted. That net is (SAT_COUNT = 0xFFFF) or not event_q[7],
+the counter's own saturation logic, and it differs from the wanted value
+only while SAT_COUNT is saturated, which none of eco_patch.py's 16,384 even
+patterns reached. With the spare flop renamed to u_regs.sat_seen by hand,
+rtl named the register itself (`u_regs.sat_seen` next state differs). From
+a reset SAT_COUNT cannot be saturated while SAT_SEEN is clear, so the bench
+passed on the netlist, but the checks compare from any matching state.
+
+eco_patch.py now adds 4,096 mostly-one and 4,096 mostly-zero patterns to the
+even ones. The beam mute's patch stays byte for byte the same, and the
+metal-only patch takes event_q[7]'s own output::
+
+   < eco_pin eco2_g2 A2 old {_00913_}
+   > eco_pin eco2_g2 A2 old {_19745_}
+
+The ECO then routed and was judged as before, with the same spares::
+
    eco_satseen: 9 spares taken, 1 pins rewired behind 2 hold buffers, 18 nets touched
-   eco_satseen_route: routed after 422 s, 0 DRC markers
+   eco_satseen_route: routed after 414 s, 0 DRC markers
    eco_judge: func SS worst setup 11.8 ps
    eco_judge: func FF worst hold 3.2 ps
    eco_satseen_route: no DRC marker, setup, hold, slew or capacitance violation left
 
 The hand-off views in views/ were built from this layout by `make
-handoff-views` (a9dc6f1). Their LEF and pin file are unchanged, and the
-Liberty views changed with the new timing.
+handoff-views`. Their LEF and pin file are unchanged, and the Liberty views
+changed with the new timing.
