@@ -328,3 +328,13 @@ Run 9's figures:
    eco_judge: func SS worst setup 11.8 ps
    eco_judge: func FF worst hold 3.2 ps
    eco_mute_route: no DRC marker, setup, hold, slew or capacitance violation left
+
+A clean clone of a9dc6f1, which has run 9's scripts, built the level again
+with `make signoff THREADS=7 SIGNOFF_ARGS=--record`. Every stage from the
+synthesized copy to 8_mute.gds has the same hash as in run 9, and its
+sign-off run ended::
+
+   SIGNOFF PASS prec_slice_mute: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+with start_nets_rerouted 1,123, setup +11.8 ps, hold +3.2 ps and faults 10
+of 10. The lock check had no lock folder beside the clone.

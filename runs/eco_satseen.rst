@@ -202,3 +202,19 @@ The ECO then routed and was judged as before, with the same spares::
 The hand-off views in views/ were built from this layout by `make
 handoff-views`. Their LEF and pin file are unchanged, and the Liberty views
 changed with the new timing.
+
+The sign-off run of that development build (its other stages equal a clean
+build's of a9dc6f1 by hash) ended::
+
+   PASS  equiv        6 of 6 items passed, 641 s
+   PASS  rtl          6 of 6 items passed, 606 s
+   FAIL  record       18 of 20 items passed, 0 s
+           fail cell_area_um2: 8069.8, recorded as 7766.8 (within 155)
+           fail synth_cells: 53886, recorded as 52154 (within 1.04e+03)
+   SIGNOFF FAIL prec_slice_satseen (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+The record rows are release 1.2's. No build with --record has run on this
+layout, so the row stands in signoff/pending. The project's checks of the
+layout pass (clock report, scan shift, pin order, Vt mix 2.1%, four-state
+360 of 360) but the bus plan, which fails on the same 10 buses as the other
+levels.

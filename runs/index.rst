@@ -75,12 +75,21 @@ ECO 1 on the         (work    ECO route       +2.5      n/a       -8.7      n/a 
 recovery base run 5  tree)
 ECO 1 on the         09cf510  ECO route       +11.8     n/a       +3.2      n/a       0      n/a                  eco_mute.rst
 recovery base run 9
-ECO 2 on the         09cf510  ECO route       +11.8     n/a       +3.2      n/a       0      n/a                  eco_satseen.rst
-recovery base
+ECO 2 on the         09cf510  ECO route,      +11.8     n/a       +3.2      n/a       0      n/a                  eco_satseen.rst
+recovery base                 equiv and rtl
+                              fail
+ECO 2, patch with    0ebaeed  development     +11.8     0         +3.2      0         0      52.8%                eco_satseen.rst
+mostly-one and                build,
+mostly-zero                   sign-off
+patterns
+clean build of       a9dc6f1  clean build,    +5.7      0         +3.2      0         0      52.5%, 52.8%         README (Status)
+the recovery base             prec_slice and
+                              mute sign-off
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
 The spare-cell, ECO 2 and recovery base rows are development builds judged
-by sign-off, with its slack. The release 1.2 row gives the worst of its three levels, and the
+by sign-off, with its slack. The clean build row gives prec_slice's slack;
+prec_slice_mute's worst setup there is +11.8 ps. The release 1.2 row gives the worst of its three levels, and the
 area of prec_slice_satseen. The synthesis runs that found why builds differed: repeatable_build.rst. The
 ECO runs' slack is the route script's own judgement on its extraction, without
 sign-off's derates; hold there is at the fast corner in func.

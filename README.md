@@ -13,8 +13,33 @@ crosses it. A chip carries four slices.
 ## Status
 
 The head of main is not signed off, and release 1.2 below stays the block
-that ships. A clean build of a9dc6f1 with `make signoff SIGNOFF_ARGS=--record`
-was started and has not ended.
+that ships, because the bus plan fails on every level and prec_slice_satseen
+has not been signed off in a clean build of the head.
+
+A clean clone of a9dc6f1, with an empty build folder and an empty HOME, ran
+`make signoff THREADS=7 SIGNOFF_ARGS=--record`. Its first two sign-off runs
+ended
+
+```
+SIGNOFF PASS prec_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+SIGNOFF PASS prec_slice_mute: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+```
+
+and their rows in runs/signoff.csv come from it. The clone had no lock
+folder beside it, so lock was not applicable there; `signoff lock` passes at
+the head. Every stage of both levels, from synthesis to 8_mute.gds, has the
+same hash as in the development build. The build's metal-only level carried
+the patch that sign-off's equiv and rtl checks fail (below), and the session
+ended before its run did. The head's metal-only patch (0ebaeed) was signed
+off in the development build, whose other stages equal the clean build's:
+
+```
+SIGNOFF FAIL prec_slice_satseen (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+```
+
+The record check failed only against release 1.2's rows (synthesized cells
+and cell area), since that run did not use --record; the row stands in
+signoff/pending.
 
 After the release the stream buffers' RTL changed to mend two faults that
 showed after a core reset in mid-traffic (runs/core_reset_recovery.rst). A
@@ -39,9 +64,14 @@ nets. The new cells sit at the mean of their nets, settled in twenty passes,
 instead of being spread out of half-full bins, which had sent the mask lookup
 into u_out.muted_q back and forth across 40 um. Func hold of the new logic is
 repaired with 25 ps more uncertainty from core_clk to axi_clk, and after
-routing the gates of func setup paths within 10 ps move to SLVT in place. The
-metal-only ECO needed no change. Both ECOs are still needed on the new base,
-so no script or patch of them has left the build.
+routing the gates of func setup paths within 10 ps move to SLVT in place.
+The metal-only ECO's patch first took a layout net that equals the wanted
+value except while SAT_COUNT is saturated, and sign-off's equiv and rtl
+checks failed on it. eco_patch.py now adds mostly-one and mostly-zero
+patterns to its even ones, which left the beam mute's patch unchanged and
+mended the metal-only one (runs/eco_satseen.rst, On the recovery base). Both
+ECOs are still needed on the new base, so no script or patch of them has
+left the build.
 
 The bus-plan check now lists every long bus of the layout as placed and
 fails on 10 of 24 (doc/bus_plan.rst), and CI also runs `signoff run
@@ -50,30 +80,30 @@ corrected on reset edges, the two-lane rate, late sets, register bits,
 STATUS after a core reset, writes inside an AXI reset, the first buffer and
 set, when the engine takes a set, engine busy and the flush word.
 
-Figures of the development builds of 2bc234c (prec_slice) and 09cf510 (both
-ECO levels on that base), LANES = 1. prec_slice's come from its sign-off run,
-the ECO levels' from their route stages' judgement one mode and corner at a
-time and a partial sign-off run of prec_slice_mute:
+Figures of the clean build of a9dc6f1 (prec_slice, prec_slice_mute) and of
+the development build at 0ebaeed (prec_slice_satseen), LANES = 1, from each
+level's sign-off run and the project's checks:
 
 | target | requirement | prec_slice | prec_slice_mute | prec_slice_satseen | status |
 |---|---|---|---|---|---|
 | setup | core_clk 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | met in func and shift at SS, TT and FF, worst +5.7 ps (func SS) | met, worst +11.8 ps (func SS) | met, worst +11.8 ps (func SS) | closed |
-| hold | SS, TT and FF, 8 ps uncertainty | met, worst +3.2 ps (func and shift FF) | met, worst +3.2 ps (FF) | met, worst +3.2 ps (FF) | closed |
-| clock skew at port registers | within 50 ps of the mean arrival | core_clk 28.6 ps at SS (818 registers), axi_clk 8.5 ps | clocks check passes | not run | closed |
-| clock-pin slew | 60 ps at TT | 34.7 ps worst of 6,981 clock pins | clocks check passes | not run | closed |
-| slew, capacitance | Liberty and SDC limits | electrical check passes, worst slew 307 ps of 320 at SS | electrical check passes | no violation in the route judgement | closed |
-| latency | at most 84 cycles | 64 worst vector (resets run), 60 behind incomplete vectors after a core reset | the bench passes (function checks) | the bench passes (function checks) | closed |
-| throughput | at least 500 beam-symbols per kcycle | 500 | 500 | 500 | closed |
-| size | about 50,000 cells (estimate) | 53,429 synthesized, 61,705 placed cells | 849 cells added, 116 removed | 9 spare cells taken, none added | closed |
-| outline | fixed at RTL freeze at 46% starting utilization, die area at most 27,491 um2 | the same die and core; the synthesized netlist now fills 46.7% of the core (45.9% at RTL freeze), 52.5% as placed | the same die | the same die | closed |
-| static IR drop | at most 3% per rail | 1.51% VDD, 1.70% VSS at 162.9 mW | not run | not run | closed at prec_slice |
-| DRC, LVS | no error beyond a stock block's | 0 router violations, drc and lvs pass | 0 router violations, routing check passes | 0 router violations | closed at prec_slice |
-| Vt mix | SLVT at most 25% of cells | 2.0% of 61,705 cells | see the project checks | see the project checks | closed |
-| project checks | clock report, scan shift, pin order, four-state reset, floorplan | pass (8 chains shift 256 bits each, 914 pins, 360 of 360 four-state checks) | see below | see below | closed |
-| bus plan | every long bus on its planned layers | 10 of 24 long buses below their layer share | see below | see below | open |
-| testbench | lines and branches at least 90%, mutants at least 85% and 70% | 12 runs pass, lines and branches 100%, mutants 27 of 30 (90%) and 20 of 20 (100%), the same 3 survivors | function checks pass | function checks pass | closed |
-| ECO size | beam mute at most 1,580 cells added and 1,200 start nets routed again | n/a | 849 cells, 1,123 start nets | 0 cells added | closed |
-| record | sign-off figures recorded | release 1.2's rows, to be written again by a build with --record | | | open |
+| hold | SS, TT and FF, 8 ps uncertainty | met, worst +3.2 ps (FF) | met, worst +3.2 ps (FF) | met, worst +3.2 ps (FF) | closed |
+| clock skew at port registers | within 50 ps of the mean arrival | 28.6 ps | 27.5 ps | 27.5 ps | closed |
+| clock-pin slew | 60 ps at TT | 34.7 ps | 34.7 ps | 34.7 ps | closed |
+| slew, capacitance | Liberty and SDC limits | electrical check passes | passes | passes | closed |
+| latency | at most 84 cycles | 64 worst vector, 60 behind incomplete vectors after a core reset | 64 | 64 | closed |
+| throughput | at least 500 beam-symbols per kcycle | 500 | 500, also with a mask set | 500 | closed |
+| size | about 50,000 cells (estimate) | 53,429 synthesized, 61,705 placed | 54,110 synthesized (patched copy), 62,438 placed | 53,886 synthesized (both patches), 62,438 placed | closed |
+| outline | fixed at RTL freeze at 46% starting utilization, die area at most 27,491 um2 | the same die and core; the synthesized netlist now fills 46.7% of the core (45.9% at RTL freeze), 52.5% as placed | 52.8% | 52.8% | closed |
+| static IR drop | at most 3% per rail | 1.70% at 162.9 mW | 1.70% at 163.0 mW | 1.70% at 163.0 mW | closed |
+| DRC, LVS | no error beyond a stock block's | 0 router violations, drc and lvs pass | the same | the same | closed |
+| Vt mix | SLVT at most 25% of cells | 2.0% | 2.1% | 2.1% | closed |
+| project checks | clock report, scan shift, pin order, four-state reset, floorplan | pass (8 chains shift 256 bits each, 360 of 360 four-state checks) | pass | pass | closed |
+| bus plan | every long bus on its planned layers | 10 of 24 long buses below their layer share | the same 10 | the same 10 | open |
+| testbench | lines and branches at least 90%, mutants at least 85% and 70% | lines and branches 100%, mutants 27 of 30 (90%) and 20 of 20 (100%), the same 3 survivors | the same, 10 of 10 faults caught | the same, 9 of 9 faults caught | closed |
+| ECO size | beam mute at most 1,580 cells added and 1,200 start nets routed again; metal-only no cell and at most 32 nets | n/a | 849 cells, 1,123 start nets | 0 cells, 18 nets | closed |
+| equivalence | final netlist equal to the synthesized copy and the RTL | equiv and rtl pass | pass | pass with the head's patch | closed |
+| record | sign-off figures recorded | rows of the clean build | rows of the clean build | release 1.2's rows | open |
 
 ## Release 1.2
 
@@ -183,8 +213,15 @@ models (their timing and power) is an estimate.
   mute's hold repair comes from one path's placed and routed slack
   (s_axi_rdata[6], +12.1 and -8.7 ps). The route judgement catches a path
   that needs more, but the scripts do not repair it after routing.
+- eco_patch.py still decides by simulation which layout nets a patch may
+  reuse. The added mostly-one and mostly-zero patterns reach full and empty
+  counters, but a rarer difference could still pass it. Sign-off's equiv and
+  rtl checks, which prove the final netlist, are what caught the last one.
+- prec_slice_satseen at the head was signed off in a development build only.
+  The clean build of a9dc6f1 built it with the earlier patch, and the
+  session ended before that level's run ended.
 - The beam mute's route stage swaps the gates of func setup paths within
-  10 ps at SS to SLVT in place, 49 gates in the development build, start
+  10 ps at SS to SLVT in place, 49 gates in the clean build, start
   cells among them. The [frozen] table allows a start cell another flavour
   of its master, as it did for repair in release 1.1.
 - The bus plan is open. Ten long buses, most of them inside the lanes and
@@ -237,7 +274,7 @@ models (their timing and power) is an estimate.
   (12d1f26), 722 s (94eaa69) and 824 s (e548ed0, with the early sign-off
   of both ECO levels).
 - Hold slack inside the block is 3.9 to 4.3 ps at FF in release 1.2 and
-  3.2 ps in the development build of prec_slice. It has been timed only
+  3.2 ps at every level of the head. It has been timed only
   with the block alone, never flat inside a top. The sign-off tool's notes
   (`signoff help closing`, asap7 at 20,000 cells and more) found hold inside
   another block 4 to 6 ps worse in flat timing of its top than alone, and
