@@ -218,3 +218,8 @@ layout, so the row stands in signoff/pending. The project's checks of the
 layout pass (clock report, scan shift, pin order, Vt mix 2.1%, four-state
 360 of 360) but the bus plan, which fails on the same 10 buses as the other
 levels.
+
+The clean build of a9dc6f1 (README, Status) still carried the earlier patch,
+and its sign-off run of this level failed the same two checks::
+
+   SIGNOFF FAIL prec_slice_satseen (not signed off): 28 passed; failed: equiv, rtl; not applicable: lock, antenna, levels, record

@@ -29,9 +29,12 @@ and their rows in runs/signoff.csv come from it. The clone had no lock
 folder beside it, so lock was not applicable there; `signoff lock` passes at
 the head. Every stage of both levels, from synthesis to 8_mute.gds, has the
 same hash as in the development build. The build's metal-only level carried
-the patch that sign-off's equiv and rtl checks fail (below), and the session
-ended before its run did. The head's metal-only patch (0ebaeed) was signed
-off in the development build, whose other stages equal the clean build's:
+the patch that sign-off's equiv and rtl checks fail (below), and its run
+ended `SIGNOFF FAIL prec_slice_satseen (not signed off): 28 passed; failed:
+equiv, rtl`, so its record rows were not committed. `make signoff` exited
+with status 2, with that run and the bus plan of each level failing. The
+head's metal-only patch (0ebaeed) was signed off in the development build,
+whose other stages equal the clean build's:
 
 ```
 SIGNOFF FAIL prec_slice_satseen (not signed off): 31 passed; failed: record; not applicable: antenna, levels
@@ -218,8 +221,8 @@ models (their timing and power) is an estimate.
   counters, but a rarer difference could still pass it. Sign-off's equiv and
   rtl checks, which prove the final netlist, are what caught the last one.
 - prec_slice_satseen at the head was signed off in a development build only.
-  The clean build of a9dc6f1 built it with the earlier patch, and the
-  session ended before that level's run ended.
+  The clean build of a9dc6f1 built it with the earlier patch, on which
+  equiv and rtl failed there too.
 - The beam mute's route stage swaps the gates of func setup paths within
   10 ps at SS to SLVT in place, 49 gates in the clean build, start
   cells among them. The [frozen] table allows a start cell another flavour
@@ -271,8 +274,8 @@ models (their timing and power) is an estimate.
   most of it in compiling the three levels' benches. Since f163cca the
   benches build in under a minute each; local runs of .ci/run on clean
   clones with an empty HOME, beside sign-off runs, passed in 624 s
-  (12d1f26), 722 s (94eaa69) and 824 s (e548ed0, with the early sign-off
-  of both ECO levels).
+  (12d1f26), 722 s (94eaa69), 824 s (e548ed0, with the early sign-off
+  of both ECO levels) and 492 s (f55ccc3).
 - Hold slack inside the block is 3.9 to 4.3 ps at FF in release 1.2 and
   3.2 ps at every level of the head. It has been timed only
   with the block alone, never flat inside a top. The sign-off tool's notes
