@@ -54,7 +54,8 @@ at the minimum spacing of the AXI slave (one accepted write every 3 axi_clk
 cycles, 6 core_clk edges).
 
 An AXI reset clears the register at axi_clk edge E5, where E1 is the first
-axi_clk edge at which axi_rst_n is low. That is core_clk edge E1 + 8, so the
+axi_clk edge at which the synchronizer captures axi_rst_n low (prec_slice
+interface specification, Resets). That is core_clk edge E1 + 8, so the
 cleared mask applies to outputs that enter the output register at E1 + 10 or
 later, like a write. A write accepted at E1 to E4 still reaches the register
 and acts on the outputs only up to E1 + 9 (doc/interface.rst, Beam mute).

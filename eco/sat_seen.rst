@@ -32,7 +32,8 @@ Edges
 
 Edges are core_clk edges. T is the edge that transfers a saturated output, A
 the edge that accepts a CLEAR_COUNTERS write (always an axi_clk edge), and E1
-the first edge after core_rst_n falls.
+the first edge at which the synchronizer captures core_rst_n low (prec_slice
+interface specification, Resets).
 
 ======================================================  ==========
 event                                                   edge
