@@ -40,16 +40,16 @@ prec_slice_satseen,bench_cycles,9746
 prec_slice_satseen,bench_latency_cycles,57
 prec_slice_satseen,bench_mute_switch_edges,3
 prec_slice_satseen,bench_passthrough_cycles,2
-prec_slice_satseen,cell_area_um2,7766.82
+prec_slice_satseen,cell_area_um2,8069.75
 prec_slice_satseen,core_area_um2,26048.2
 prec_slice_satseen,die_area_um2,27490.1
 prec_slice_satseen,excepted_endpoints,4
 prec_slice_satseen,exceptions,8
-prec_slice_satseen,hold_slack_ns,0.004137
+prec_slice_satseen,hold_slack_ns,0.003165
 prec_slice_satseen,max_delays_ns,1
 prec_slice_satseen,period_ns,1
-prec_slice_satseen,power_mw,162.633
-prec_slice_satseen,setup_slack_ns,0.010602
-prec_slice_satseen,synth_cells,52154
-prec_slice_satseen,timed_endpoints,30918
-prec_slice_satseen,wire_length_um,401903
+prec_slice_satseen,power_mw,162.994
+prec_slice_satseen,setup_slack_ns,0.011842
+prec_slice_satseen,synth_cells,53886
+prec_slice_satseen,timed_endpoints,31400
+prec_slice_satseen,wire_length_um,402037
