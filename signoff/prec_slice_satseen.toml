@@ -185,7 +185,7 @@ says = "FAIL chan_in_ready is unknown"
 # The metal-only ECO's route stage routes the touched nets again before it judges the layout, about ten minutes
 [[fault]]
 name = "satseen_route_weak_driver"
-build = "FAULT_IN=build/satseen/flow/lanes1/9_1_satseen.odb FAULT_OUT=build/satseen/flow/lanes1/9_1_satseen.odb openroad -exit -no_init tests/eco_fault/weaken_driver.tcl"
+build = "FAULT_MASTER=HB1xp67_ASAP7_75t_R FAULT_IN=build/satseen/flow/lanes1/9_1_satseen.odb FAULT_OUT=build/satseen/flow/lanes1/9_1_satseen.odb openroad -exit -no_init tests/eco_fault/weaken_driver.tcl"
 command = "make satseen-eco"
 says = "eco_satseen_route: FAIL"
 release = true
