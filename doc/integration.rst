@@ -135,14 +135,14 @@ and 9 in chains 4 to 6, and ``make mute-scan-shift`` shifts the ECO netlist.
 Hand-off views
 --------------
 
-You integrate prec_slice from the views listed below. From release 1.1 they
-come from the ECO database (build/mute/flow/lanes1/8_mute.odb, with
-8_mute.gds beside it), which carries the beam mute, and ``make handoff``
-builds them into build/handoff in about six minutes. In that block the sat, i
-and q bits of prec_out_data leave through one gate after the output register,
-which the timing models include. The abstract, the three timing models and
-the pin-order file are committed under views/, and ``make handoff-views``
-copies a fresh build there. Each committed view names its generator and its
+You integrate prec_slice from the views listed below. They come from the
+metal-only ECO's database (build/satseen/flow/lanes1/9_satseen.odb, with
+9_satseen.gds beside it), which carries the beam mute and the saturation
+flag, and ``make handoff`` builds them into build/handoff in about four
+minutes. In that block the sat, i and q bits of prec_out_data leave through
+one gate after the output register, which the timing models include. The
+abstract, the three timing models and the pin-order file are committed under
+views/, and ``make handoff-views`` copies a fresh build there. Each committed view names its generator and its
 source database in its first line, and sign-off compares the committed views
 with a fresh build.
 

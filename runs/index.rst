@@ -32,9 +32,11 @@ ECO 1 run 4          2e0e68f  ECO route,      +26.4     0         +7.6      n/a 
 release 1.1          0431ae0  clean build,    +2.8      0         +4.4      0         0      51.2%                release.rst,
                               both levels                                                                         eco_mute.rst
 spare cells          4c85fb3  development     +10.6     0         +3.9      0         0      51.4%                spare_cells.rst
-                              build, sign-off
+                              build,
+                              sign-off
 ECO 1 on the spares  4c85fb3  ECO route       n/a       n/a       n/a       n/a       0      n/a                  spare_cells.rst
-run 1                                         (23 slew misses)
+run 1                         (23 slew
+                              misses)
 ECO 1 on the spares  4c85fb3  ECO route,      +10.6     0         +4.3      n/a       0      51.6%                spare_cells.rst
 run 2                         sign-off
 ECO 2 run 1          (work    ECO route,      +10.6     0         -9.3      n/a       0      51.6%                eco_satseen.rst
@@ -62,7 +64,8 @@ release 1.2                   three levels                                      
 core-reset recovery  2bc234c  function        n/a       n/a       n/a       n/a       n/a    53,429 cells         core_reset_recovery.rst
                               checks
 recovery base        2bc234c  development     +5.7      0         +3.2      0         0      52.5%                core_reset_recovery.rst,
-                              build, sign-off                                                                     eco_mute.rst
+                              build,                                                                              eco_mute.rst
+                              sign-off
 bus layers, less M2  2bc234c  global route    -61.4     -13.3     -6.3      0         n/a    n/a                  bus_layers.rst
 and M3 (trial)
 ECO 1 on the         2bc234c  ECO route       -49.8     n/a       n/a       n/a       216    n/a                  eco_mute.rst
@@ -82,14 +85,24 @@ ECO 2, patch with    0ebaeed  development     +11.8     0         +3.2      0   
 mostly-one and                build,
 mostly-zero                   sign-off
 patterns
-clean build of       a9dc6f1  clean build,    +5.7      0         +3.2      0         0      52.5%, 52.8%         README (Status)
-the recovery base             prec_slice and
+clean build of       a9dc6f1  clean build,    +5.7      0         +3.2      0         0      52.5%, 52.8%         release.rst (Sign-off
+the recovery base             prec_slice and                                                                      of efba6d4)
                               mute sign-off
+clean build of       e90c01b  clean build,    +5.7      0         +3.2      0         0      52.5%, 52.8%         release.rst (Sign-off
+e90c01b                       three levels,                                                                       of efba6d4)
+                              record fails
+                              on pending row
+sign-off of efba6d4  efba6d4  clean pair,     +5.7      0         +3.2      0         0      52.5%, 52.8%         release.rst (Sign-off
+                              three levels,                                                                       of efba6d4)
+                              --release
+                              fails faults
 ===================  =======  ==============  ========  ========  ========  ========  =====  ===================  ======================
 
 The spare-cell, ECO 2 and recovery base rows are development builds judged
-by sign-off, with its slack. The clean build row gives prec_slice's slack;
-prec_slice_mute's worst setup there is +11.8 ps. The release 1.2 row gives the worst of its three levels, and the
+by sign-off, with its slack. The rows of the clean builds of a9dc6f1 and
+e90c01b and of efba6d4 give prec_slice's slack; the worst setup of
+prec_slice_mute and prec_slice_satseen there is +11.8 ps, and the two areas
+are prec_slice's and the ECO levels' (cells, taps and macros). The release 1.2 row gives the worst of its three levels, and the
 area of prec_slice_satseen. The synthesis runs that found why builds differed: repeatable_build.rst. The
 ECO runs' slack is the route script's own judgement on its extraction, without
 sign-off's derates; hold there is at the fast corner in func.
@@ -98,5 +111,5 @@ Unit runs that decided the RTL (not part of the repository's flow):
 engine_rework.rst and lane_timing.rst. Constraint fix: early_sdc.rst.
 Runs that decided the clock tree, the power grid and the return link's
 layers: clock_tree.rst, power_grid.rst and bus_layers.rst. The timing of
-the release at every corner: timing.rst, timing_mute.rst and
+the sign-off build of efba6d4 at every corner: timing.rst, timing_mute.rst and
 timing_satseen.rst.

@@ -1,3 +1,205 @@
+Sign-off of efba6d4
+===================
+
+Commit efba6d4 mends the stream buffers' recovery from a core reset, builds
+the base layout again from that RTL by the frozen flow, and applies both ECOs
+again on the new base by their own scripts. Its prec_slice_satseen is the
+block that ships. One clean ``make signoff`` gives SIGNOFF PASS at all three
+levels. The project's bus-plan check fails on each of them, so the design is
+not signed off as the requirements define it, and the miss stands in
+signoff/pending. ``signoff run --release`` on the same build fails the faults
+check at both ECO levels, so efba6d4 is not a release.
+
+What changed
+------------
+
+- Stream buffers (49c0772, 2bc234c): from a core reset until the first
+  complete vector, every head older than the newest is dropped with the
+  symbols behind it in one step, counted in VEC_INCOMPLETE one a cycle, and
+  none of them starts a frame (doc/interface.rst, Symbols in). In release
+  1.2 a leftover start-of-frame symbol of a vector split by the reset
+  started a frame after the host had read the frame count, so that every
+  later channel set was stale, and a complete vector behind L incomplete
+  ones waited about 3 L cycles (223 at the allowed lead of 56, against a
+  bound of 84). The bench's resets run tests both faults. It failed on
+  release 1.2's RTL and passes now, with 60 cycles for the first complete
+  vector behind 2 to 56 incomplete ones (61 with LANES = 2;
+  runs/core_reset_recovery.rst).
+- The base layout is built again by the frozen flow: 53,429 synthesized
+  cells (51,396 in release 1.2) and 61,705 in the final layout, on the same
+  die and core. The synthesized netlist fills 46.7% of the core, so the
+  floorplan check now holds the core to the RTL-freeze netlist that sized it
+  (45.9%) and prints the present share beside it (e65a95c).
+- The beam mute ECO's scripts (09cf510, runs/eco_mute.rst, On the recovery
+  base): every start net with M2 wire or a V1 or V2 via over a new cell is
+  routed again with the touched nets, clock nets excepted; the new cells sit
+  at the mean of their nets, settled in twenty passes; func hold of the new
+  logic is repaired with 25 ps more core_clk to axi_clk uncertainty; and
+  after routing the gates of func setup paths within 10 ps at SS move to
+  SLVT in place (49 gates). 849 cells are added, 116 start cells removed and
+  1,123 start nets routed again.
+- The metal-only ECO's patch (0ebaeed, runs/eco_satseen.rst): eco_patch.py
+  adds 4,096 mostly-one and 4,096 mostly-zero patterns to its 16,384 even
+  ones before it lets a patch reuse a layout net. The patch now takes
+  event_q[7]'s own output, where it had taken a net that differs from it
+  only while SAT_COUNT is saturated. The beam mute's patch is unchanged. 18
+  nets are routed again (16 in release 1.2).
+- Checks: the bus-plan check finds every long bus by measuring the layout
+  (c1caf01), 24 rows with layer rules from direction and span, and 10 of
+  them fail; a sign-off fault moves the vector register 100 um east, which
+  the bus plan must catch (a3e3087); CI runs ``signoff run --early`` on each
+  ECO level's synthesized copy (87ea4c5).
+- Documents: reset edges (E1 is the edge at which a reset synchronizer
+  captures its input low), the two-lane rate, late sets, register bits,
+  STATUS after a core reset, writes inside an AXI reset, the first buffer and
+  set, when the engine takes a set, engine busy and the flush word.
+- The hand-off views are built again from prec_slice_satseen; the Liberty
+  views changed, the LEF and the pin-order file did not.
+
+Builds
+------
+
+Each build below is a clean clone with an empty build folder and an empty
+HOME that ran ``make signoff THREADS=7 SIGNOFF_ARGS=--record``, with no stage
+rebuilt by hand and nothing committed during the run.
+
+- a9dc6f1 ended ``SIGNOFF PASS prec_slice: 28 passed`` and ``SIGNOFF PASS
+  prec_slice_mute: 29 passed``. Its metal-only level carried the earlier
+  patch, and that run ended ``SIGNOFF FAIL prec_slice_satseen (not signed
+  off): 28 passed; failed: equiv, rtl``. The clone had no lock folder beside
+  it, so lock was not applicable there.
+- e90c01b, 100 minutes, exit status 2, ended::
+
+     SIGNOFF PASS prec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+     SIGNOFF PASS prec_slice_mute: 30 passed; not applicable: antenna, rebuilt, levels, record
+     SIGNOFF FAIL prec_slice_satseen (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+  prec_slice_satseen's record check failed only on signoff/pending, which
+  still held its record row with nothing failing under it (``fail
+  pending/*: nothing fails under the pending row
+  prec_slice_satseen:record: remove the row``). The bus plan failed on each
+  level, and the other project checks passed. efba6d4 drops the row and
+  carries that build's rows of prec_slice_satseen; its rows of the other two
+  levels equal those of the build of a9dc6f1.
+- efba6d4, the sign-off build, 104 minutes, exit status 2, ended::
+
+     SIGNOFF PASS prec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+     SIGNOFF PASS prec_slice_mute: 30 passed; not applicable: antenna, rebuilt, levels, record
+     SIGNOFF PASS prec_slice_satseen: 31 passed; not applicable: antenna, levels, record
+
+  with faults 1 of 1, 10 of 10 and 9 of 9, and runs/signoff.csv
+  unchanged, since the build of e90c01b had recorded the same figures. The
+  project's checks of the three layouts passed (clock report, scan shift,
+  ``scan_shift: PASS, 8 chains shift 256 bits each``, pin order, Vt mix,
+  SLVT 2.0% of 61,705 cells and 2.1% of 62,438, the four-state reset check,
+  ``360 passed, 0 failed``, on each level, and the floorplan check), except
+  the bus plan, which failed on the same 10 of 24 buses at each level; make
+  exited with status 2 on it.
+
+Then, on the same build, ``signoff run --release`` of each level, the two
+ECO levels side by side at -j 7 (1,872 and 1,828 s), then prec_slice at -j 8
+(871 s)::
+
+   signoff run signoff/prec_slice_mute.toml --release -j 7 --out build/signoff/release_prec_slice_mute
+   SIGNOFF FAIL prec_slice_mute (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+   signoff run signoff/prec_slice_satseen.toml --release -j 7 --out build/signoff/release_prec_slice_satseen
+   SIGNOFF FAIL prec_slice_satseen (not signed off): 31 passed; failed: faults; not applicable: antenna, levels
+   signoff run signoff/prec_slice.toml --release -j 8 --out build/signoff/release_prec_slice
+   SIGNOFF FAIL prec_slice (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+The record check passed at each level (19, 21 and 20 figures). The faults
+check passed 13 of 15 at prec_slice_mute, 11 of 14 at prec_slice_satseen and
+3 of 5 at prec_slice:
+
+- mute_gate_foreign_input, mute_gate_unit_register, their two twins at
+  prec_slice_satseen and vector_register_moved at prec_slice stopped with an
+  error: ``the command fails without the fault``, since the bus-plan check
+  fails on the clean build.
+- satseen_route_weak_driver: ``the command exited with 0 and did not print
+  'eco_satseen_route: FAIL'``. The fault weakened place9258 from BUFx6f to
+  BUFx2 on net9258, a fanout of 67 within 28 um, and the route stage found
+  no violation. 5a3cda9 gives that level's fault HB1xp67; on a copy of this
+  build the faulted route stage then ended ``eco_satseen_route: FAIL, 0 DRC
+  markers and 8 timing or electrical violations``, 69 slew or capacitance
+  violations in each mode and corner.
+- eco_shift_weak_driver: ``the command exited with 1 and did not print
+  '7_eco: FAIL'``. The same swap on 7_1_eco.odb left 68 slew or capacitance
+  violations before the shift pass, whose hold repair then stopped with
+  ``[ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before
+  load for load pin 'g_lane[0].u_lane.u_scale.sum_re_q[2]$_DFF_P_/SI'``
+  after ``[WARNING RSZ-0069] -net argument is ignored if there is only one
+  load pin``. flow/eco.tcl does not catch that error, so the stage exits
+  without its verdict. The mend changes a flow stage's script and needs a
+  new build; it is not made.
+
+Repeatability
+-------------
+
+Build B, a second clean clone of efba6d4 with an empty build folder and an
+empty HOME, ran ``make handoff gds final mute-gds THREADS=7`` beside the
+sign-off build (71 minutes), and then ``make picture mute-picture
+satseen-picture`` for runs/layout.png, runs/layout_mute.png and
+runs/layout_satseen.png. ``make stage-hashes`` gave the same 48 lines in
+both builds, the same as in the build of e90c01b and in the development
+build of 0ebaeed, whose stage inputs are the same files. The build of
+a9dc6f1 gave the same hashes for every stage of prec_slice and
+prec_slice_mute, and others for prec_slice_satseen's patch, layout and
+views. The committed views (LEF, Liberty, pins) equal the sign-off build's
+byte for byte. First 16 hex digits of SHA-256:
+
+===================================  ================  ================  ================  ================  ================
+result (build/)                      sign-off build    build B           e90c01b           0ebaeed, dev.     a9dc6f1         
+===================================  ================  ================  ================  ================  ================
+flow/lanes1/prec_slice.v             2201b36abff2292c  same              same              same              same
+flow/lanes1/2_floorplan.odb          62fbe66748901098  same              same              same              same
+flow/lanes1/3_scan.odb               acca404fe7bb320e  same              same              same              same
+flow/lanes1/4_place.odb              b381ecd5f1ac6011  same              same              same              same
+flow/lanes1/4_spare.odb              f01a03bfbf5f6bf3  same              same              same              same
+flow/lanes1/5_1_cts.odb              7cf1fee01b39aa91  same              same              same              same
+flow/lanes1/5_cts.odb                b4c3ff695414974b  same              same              same              same
+flow/lanes1/5_groute.odb             f9061f6cfb104359  same              same              same              same
+flow/lanes1/5_route.odb              c8c95cc466776339  same              same              same              same
+flow/lanes1/6_final.odb              35865d42751e6e5d  same              same              same              same
+flow/lanes1/6_final.def              ae45bd3e26c9b6ba  same              same              same              same
+flow/lanes1/7_1_eco.odb              1239d9251c3f4d76  same              same              same              same
+flow/lanes1/7_1_eco.def              40cac4e915136051  same              same              same              same
+flow/lanes1/7_eco.odb                1239d9251c3f4d76  same              same              same              same
+flow/lanes1/7_eco.def                40cac4e915136051  same              same              same              same
+flow/lanes1/7_eco.v                  412118d5d70eb64f  same              same              same              same
+flow/lanes1/7_eco.gds                d2f885bd7c86d9de  same              same              same              same
+mute/flow/lanes1/prec_slice.v        db5f38a29ecc23a1  same              same              same              same
+mute/flow/lanes1/eco_edits.tcl       0e67e2cd96a72ad3  same              same              same              same
+mute/flow/lanes1/8_1_mute.odb        f4431e55cf136fef  same              same              same              same
+mute/flow/lanes1/8_mute.odb          d9e52f4a6316e7b8  same              same              same              same
+mute/flow/lanes1/8_mute.def          18a6a48e04581f70  same              same              same              same
+mute/flow/lanes1/8_mute.v            855f9e4a3f17d3db  same              same              same              same
+mute/flow/lanes1/8_mute.gds          933ee9b89177d984  same              same              same              same
+satseen/flow/lanes1/prec_slice.v     fb866b171954ff60  same              same              same              same
+satseen/flow/lanes1/eco_edits.tcl    e78d82f00133643b  same              same              same              f9cfcf89709b90fd
+satseen/flow/lanes1/spare_edits.tcl  e50af51b795d9d41  same              same              same              f820fb6160681910
+satseen/flow/lanes1/9_1_satseen.odb  982aefdbd98752b2  same              same              same              68aa9a8f1c6bed95
+satseen/flow/lanes1/9_satseen.odb    71c70efc43efbf90  same              same              same              d273fbe4cf3b53f3
+satseen/flow/lanes1/9_satseen.def    596026eb7e423b5a  same              same              same              68cfa242df041c29
+satseen/flow/lanes1/9_satseen.v      5f8619bbc4696043  same              same              same              7b9ec07e783dbed0
+satseen/flow/lanes1/9_satseen.gds    6f5a4f953158c9ff  same              same              same              abb4a5cd15b385d5
+handoff/prec_slice.gds               6f5a4f953158c9ff  same              same              same              abb4a5cd15b385d5
+handoff/prec_slice.v                 5f8619bbc4696043  same              same              same              7b9ec07e783dbed0
+handoff/prec_slice_SS.spef           cbd1e711df541dce  same              same              same              ea5fe94288ea9a64
+handoff/prec_slice_TT.spef           cbd1e711df541dce  same              same              same              ea5fe94288ea9a64
+handoff/prec_slice_FF.spef           cbd1e711df541dce  same              same              same              ea5fe94288ea9a64
+handoff/prec_slice_func_SS.sdc       80f5eb62ad94c6bf  same              same              same              495b919474440856
+handoff/prec_slice_func_TT.sdc       a98b4c4aa24024cc  same              same              same              d47392d277041d37
+handoff/prec_slice_func_FF.sdc       3992f2223553475c  same              same              same              b915f8a9f438e5d8
+handoff/prec_slice_shift_SS.sdc      81ac49f5009f140b  same              same              same              073fbde309632edf
+handoff/prec_slice_shift_TT.sdc      9fd2d620fcb808f6  same              same              same              a456a85894ce0a09
+handoff/prec_slice_shift_FF.sdc      8029166a8fd7d1e0  same              same              same              c5e4845ea98a180f
+handoff/prec_slice.lef               2ca534af0f65fe30  same              same              same              same
+handoff/prec_slice_SS.lib            f86078eb24a9d424  same              same              same              f84638da8eb263cb
+handoff/prec_slice_TT.lib            7dfe6d935e702d92  same              same              same              fc514e804b24494a
+handoff/prec_slice_FF.lib            638c4c1d4aea0970  same              same              same              faa13d33a6a3dce2
+handoff/prec_slice.pins              f48b09dc5e63307b  same              same              same              same
+===================================  ================  ================  ================  ================  ================
+
 After release 1.2
 =================
 

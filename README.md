@@ -12,170 +12,91 @@ crosses it. A chip carries four slices.
 
 ## Status
 
-The head of main is not signed off, and release 1.2 below stays the block
-that ships, because the bus plan fails on every level and prec_slice_satseen
-has not been signed off in a clean build of the head.
+The block that ships is prec_slice_satseen as built from commit efba6d4,
+the source of views/. One clean `make signoff` of efba6d4 gives SIGNOFF PASS
+at all three levels. The design is not signed off as the requirements define
+it, since the project's bus-plan check fails on every level: 10 of 24 long
+buses run below their planned share of M4 to M7 (doc/bus_plan.rst), and that
+miss stands in signoff/pending with its figures. It is not a release either:
+`signoff run --release` on the same build fails its faults check at both ECO
+levels (below).
 
-A clean clone of a9dc6f1, with an empty build folder and an empty HOME, ran
-`make signoff THREADS=7 SIGNOFF_ARGS=--record`. Its first two sign-off runs
+A clean clone of efba6d4, with an empty build folder and an empty HOME, ran
+`make signoff THREADS=7 SIGNOFF_ARGS=--record` in 104 minutes, with no stage
+rebuilt by hand and nothing committed during the run. Its sign-off runs
 ended
-
-```
-SIGNOFF PASS prec_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
-SIGNOFF PASS prec_slice_mute: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
-```
-
-and their rows in runs/signoff.csv come from it. The clone had no lock
-folder beside it, so lock was not applicable there; `signoff lock` passes at
-the head. Every stage of both levels, from synthesis to 8_mute.gds, has the
-same hash as in the development build. The build's metal-only level carried
-the patch that sign-off's equiv and rtl checks fail (below), and its run
-ended `SIGNOFF FAIL prec_slice_satseen (not signed off): 28 passed; failed:
-equiv, rtl`, so its record rows were not committed. `make signoff` exited
-with status 2, with that run and the bus plan of each level failing. The
-head's metal-only patch (0ebaeed) was signed off in the development build,
-whose other stages equal the clean build's:
-
-```
-SIGNOFF FAIL prec_slice_satseen (not signed off): 31 passed; failed: record; not applicable: antenna, levels
-```
-
-The record check failed only against release 1.2's rows (synthesized cells
-and cell area), since that run did not use --record; the row stands in
-signoff/pending.
-
-After the release the stream buffers' RTL changed to mend two faults that
-showed after a core reset in mid-traffic (runs/core_reset_recovery.rst). A
-leftover start-of-frame symbol of a vector split by the reset started a
-frame after the host had read the frame count, so every later channel set
-was stale, and a complete vector behind L incomplete vectors waited about
-3 L cycles (223 cycles at the allowed lead of 56, against a bound of 84).
-From a core reset until the first complete vector, the stream buffers now
-drop every head older than the newest with the symbols behind it in one
-step, and none of them starts a frame (doc/interface.rst, Symbols in). The
-bench's resets run tests both faults. It failed on the RTL before the mend
-and passes after it, with 60 cycles for the first complete vector behind 2
-to 56 incomplete ones.
-
-The frozen flow built prec_slice again from the mended RTL, and both ECOs
-were applied again on it by their own scripts. The beam mute's scripts had
-to change before it routed clean and met timing on the new base
-(runs/eco_mute.rst, On the recovery base). The incremental router kept the
-wires of start nets that run over the new cells on M2 and held 216 markers
-against them, so every such start net is now routed again with the touched
-nets. The new cells sit at the mean of their nets, settled in twenty passes,
-instead of being spread out of half-full bins, which had sent the mask lookup
-into u_out.muted_q back and forth across 40 um. Func hold of the new logic is
-repaired with 25 ps more uncertainty from core_clk to axi_clk, and after
-routing the gates of func setup paths within 10 ps move to SLVT in place.
-The metal-only ECO's patch first took a layout net that equals the wanted
-value except while SAT_COUNT is saturated, and sign-off's equiv and rtl
-checks failed on it. eco_patch.py now adds mostly-one and mostly-zero
-patterns to its even ones, which left the beam mute's patch unchanged and
-mended the metal-only one (runs/eco_satseen.rst, On the recovery base). Both
-ECOs are still needed on the new base, so no script or patch of them has
-left the build.
-
-The bus-plan check now lists every long bus of the layout as placed and
-fails on 10 of 24 (doc/bus_plan.rst), and CI also runs `signoff run
---early` on the synthesized netlist of each ECO level. The documents were
-corrected on reset edges, the two-lane rate, late sets, register bits,
-STATUS after a core reset, writes inside an AXI reset, the first buffer and
-set, when the engine takes a set, engine busy and the flush word.
-
-Figures of the clean build of a9dc6f1 (prec_slice, prec_slice_mute) and of
-the development build at 0ebaeed (prec_slice_satseen), LANES = 1, from each
-level's sign-off run and the project's checks:
-
-| target | requirement | prec_slice | prec_slice_mute | prec_slice_satseen | status |
-|---|---|---|---|---|---|
-| setup | core_clk 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | met in func and shift at SS, TT and FF, worst +5.7 ps (func SS) | met, worst +11.8 ps (func SS) | met, worst +11.8 ps (func SS) | closed |
-| hold | SS, TT and FF, 8 ps uncertainty | met, worst +3.2 ps (FF) | met, worst +3.2 ps (FF) | met, worst +3.2 ps (FF) | closed |
-| clock skew at port registers | within 50 ps of the mean arrival | 28.6 ps | 27.5 ps | 27.5 ps | closed |
-| clock-pin slew | 60 ps at TT | 34.7 ps | 34.7 ps | 34.7 ps | closed |
-| slew, capacitance | Liberty and SDC limits | electrical check passes | passes | passes | closed |
-| latency | at most 84 cycles | 64 worst vector, 60 behind incomplete vectors after a core reset | 64 | 64 | closed |
-| throughput | at least 500 beam-symbols per kcycle | 500 | 500, also with a mask set | 500 | closed |
-| size | about 50,000 cells (estimate) | 53,429 synthesized, 61,705 placed | 54,110 synthesized (patched copy), 62,438 placed | 53,886 synthesized (both patches), 62,438 placed | closed |
-| outline | fixed at RTL freeze at 46% starting utilization, die area at most 27,491 um2 | the same die and core; the synthesized netlist now fills 46.7% of the core (45.9% at RTL freeze), 52.5% as placed | 52.8% | 52.8% | closed |
-| static IR drop | at most 3% per rail | 1.70% at 162.9 mW | 1.70% at 163.0 mW | 1.70% at 163.0 mW | closed |
-| DRC, LVS | no error beyond a stock block's | 0 router violations, drc and lvs pass | the same | the same | closed |
-| Vt mix | SLVT at most 25% of cells | 2.0% | 2.1% | 2.1% | closed |
-| project checks | clock report, scan shift, pin order, four-state reset, floorplan | pass (8 chains shift 256 bits each, 360 of 360 four-state checks) | pass | pass | closed |
-| bus plan | every long bus on its planned layers | 10 of 24 long buses below their layer share | the same 10 | the same 10 | open |
-| testbench | lines and branches at least 90%, mutants at least 85% and 70% | lines and branches 100%, mutants 27 of 30 (90%) and 20 of 20 (100%), the same 3 survivors | the same, 10 of 10 faults caught | the same, 9 of 9 faults caught | closed |
-| ECO size | beam mute at most 1,580 cells added and 1,200 start nets routed again; metal-only no cell and at most 32 nets | n/a | 849 cells, 1,123 start nets | 0 cells, 18 nets | closed |
-| equivalence | final netlist equal to the synthesized copy and the RTL | equiv and rtl pass | pass | pass with the head's patch | closed |
-| record | sign-off figures recorded | rows of the clean build | rows of the clean build | release 1.2's rows | open |
-
-## Release 1.2
-
-Release 1.2 is commit 0ff6eaa, built and signed off as three levels, each a
-routed layout of the same die:
-
-- prec_slice, the frozen design that make builds from rtl/, now with 944
-  spare cells in 47 islands (runs/spare_cells.rst);
-- prec_slice_mute, that layout with the beam mute (register BEAM_MUTE,
-  doc/interface.rst, Beam mute) applied as a functional ECO by its own
-  scripts (runs/eco_mute.rst);
-- prec_slice_satseen, the block that ships and the source of views/: the
-  beam mute's layout with a metal-only ECO on the spare cells, STATUS[16]
-  SAT_SEEN and CONFIG[19:16] METAL_REV (doc/interface.rst,
-  runs/eco_satseen.rst). No cell was added, removed, moved or resized, and 16
-  nets were routed again.
-
-The release build, a clean checkout of 0ff6eaa built by `make signoff
-SIGNOFF_ARGS=--record` (200 minutes, exit status 0, the project's 20 checks
-passing), ended:
 
 ```
 SIGNOFF PASS prec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 SIGNOFF PASS prec_slice_mute: 30 passed; not applicable: antenna, rebuilt, levels, record
-SIGNOFF PASS prec_slice_satseen: 30 passed; not applicable: antenna, levels, faults, record
+SIGNOFF PASS prec_slice_satseen: 31 passed; not applicable: antenna, levels, record
 ```
 
-Then, on the same build, `signoff run` with `--release` of each level (two
-side by side at -j 7, prec_slice's at -j 3) ended:
+and runs/signoff.csv holds their rows. The project's checks of the three
+layouts passed (clock report, scan shift, pin order, Vt mix and the
+four-state reset check on each level, and the floorplan check), except the
+bus plan, so `make signoff` exited with status 2.
+
+Then, on the same build, `signoff run --release` of each level (the two ECO
+levels side by side at -j 7, then prec_slice at -j 8) ended
 
 ```
-SIGNOFF PASS prec_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, rebuilt, levels
-SIGNOFF PASS prec_slice_satseen: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF FAIL prec_slice_mute (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+SIGNOFF FAIL prec_slice_satseen (not signed off): 31 passed; failed: faults; not applicable: antenna, levels
+SIGNOFF FAIL prec_slice (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
 ```
 
-with the faults check passing 4 of 4 at prec_slice and 14 of 14 at
-prec_slice_mute, and the record check passing against runs/signoff.csv.
-Release 1.2 is signed off. runs/release.rst records this build, the second
-clean build that gave the same hash at every stage and view, what changed
-in 1.2 and the earlier releases.
+with the record check passing at each level. The faults that only a
+release plants failed in three ways:
 
-Four later commits change the bench (each test in a process of its own, so
-that it builds in under a minute: runs/bench_build.rst), the beam mute ECO's
-route judgement (each mode and corner alone), the bus-plan rule for the mute
-gate, and the faults of the ECO levels (15 at prec_slice_mute, 14 at
-prec_slice_satseen), but no RTL, layout or view; runs/release.rst (After
-release 1.2) lists them. A clean checkout of the last, 94eaa69, built by
-`make signoff` with an empty build folder and an empty HOME (122 minutes,
-exit status 0, the project's checks passing), gave the same hash at every
-stage and view as the release build. It ended as below, and `signoff run`
-with `--release` of each level on that build then ended as in the last
-three lines:
+- The faults of the bus plan's own rules stopped with an error, since the
+  bus-plan check fails without them: at both ECO levels the mute gate fed
+  from outside out_merge and from another register of the output unit
+  (13 of 15 faults passed at prec_slice_mute), and at prec_slice the vector
+  register moved 100 um east. They follow the open bus plan.
+- At prec_slice_satseen, the route stage's failure test weakens the driver of
+  the widest buffered net to BUFx2, and on this layout that net (a fanout of
+  67 within 28 um) stayed within the slew limit, so the route stage passed
+  (11 of 14). Since 5a3cda9 that level's fault takes HB1xp67, and the route
+  stage then failed as it must, with 69 slew or capacitance violations in
+  each mode and corner, in a run by hand on a copy of this build. No
+  `--release` run has been made since.
+- At prec_slice (3 of 5), the same weakened driver made the ECO stage's
+  shift pass stop with an error in its hold repair (`RSZ-3017
+  insertBufferBeforeLoad: Failed to insert buffer before load for load pin
+  ...sum_re_q[2]$_DFF_P_/SI`), so the stage exited with status 1 without
+  printing its verdict `7_eco: FAIL`. flow/eco.tcl inserts its delay cells
+  at hold endpoints with `insert_buffer -load_pins` and does not catch that
+  error. Mending it changes a flow stage's script, so that the layout must be
+  built and signed off again; that is not done.
 
-```
-SIGNOFF PASS prec_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, rebuilt, levels
-SIGNOFF PASS prec_slice_satseen: 32 passed; not applicable: antenna, levels
-SIGNOFF PASS prec_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-SIGNOFF PASS prec_slice_mute: 31 passed; not applicable: antenna, rebuilt, levels
-SIGNOFF PASS prec_slice_satseen: 32 passed; not applicable: antenna, levels
-```
+The three levels share one die:
 
-## Targets and results at release 1.2
+- prec_slice, the frozen design that make builds from rtl/, with 944 spare
+  cells in 47 islands (runs/spare_cells.rst). Its stream buffers recover
+  from a core reset in mid-traffic: until the first complete vector they drop
+  every head older than the newest with the symbols behind it, and none of
+  those starts a frame (doc/interface.rst, Symbols in;
+  runs/core_reset_recovery.rst).
+- prec_slice_mute, that layout with the beam mute (register BEAM_MUTE,
+  doc/interface.rst, Beam mute) applied as a functional ECO by its own
+  scripts (runs/eco_mute.rst).
+- prec_slice_satseen, the beam mute's layout with a metal-only ECO on the
+  spare cells: STATUS[16] SAT_SEEN and CONFIG[19:16] METAL_REV
+  (doc/interface.rst, runs/eco_satseen.rst).
 
-Every result comes from the release build of 0ff6eaa (LANES = 1), from the
-sign-off run of its level or the project's checks in that build; the clean
-build of 94eaa69 gave the same layouts and views, and its record checks
-passed against the same figures.
+Both ECOs are needed on this base, so every ECO script and patch in the tree
+is part of the build. runs/release.rst records the builds of efba6d4 and
+their repeatability, what changed since release 1.2, and the releases.
+Release 1.2 (0ff6eaa), the last release, is superseded by efba6d4: after a
+core reset in mid-traffic its stream buffers could start a frame from a
+leftover start-of-frame symbol, which shifted the frame count for good, and
+hold a complete vector for up to 223 cycles behind incomplete ones.
+
+## Targets and results
+
+Every result comes from the sign-off build of efba6d4 (LANES = 1), from the
+sign-off run of its level or the project's checks in that build.
 runs/timing.rst, runs/timing_mute.rst and runs/timing_satseen.rst give the
 timing at every corner. The drop counts each macro's power from both its
 Liberty view and the specification's full-load estimate, so it is pessimistic
@@ -184,30 +105,32 @@ models (their timing and power) is an estimate.
 
 | target | requirement | prec_slice | prec_slice_mute | prec_slice_satseen (ships) | status |
 |---|---|---|---|---|---|
-| setup | core_clk 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met at SS, TT and FF in func and shift, worst +10.6 ps (func SS) | met, worst +10.6 ps (func SS) | met, worst +10.6 ps (func SS) | closed |
-| hold | SS, TT and FF in func and shift, 8 ps uncertainty | met, worst +3.9 ps (shift FF) | met, worst +4.3 ps (func FF) | met, worst +4.1 ps (func FF) | closed |
-| clock skew at port registers | within 50 ps of the mean arrival (ASAP7) | core_clk 13.3 ps at SS (818 registers), axi_clk 7.3 ps | core_clk 15.1 ps at SS (819 registers) | core_clk 15.2 ps at SS (819 registers) | closed |
-| clock-pin slew | 60 ps at TT | 39.0 ps worst of 6,870 clock pins | 39.6 ps worst | 39.6 ps worst of 6,887 clock pins | closed |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes in both modes, worst slew 273 ps of 320 at SS | electrical check passes in both modes | electrical check passes in both modes | closed |
+| setup | core_clk 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | met at SS, TT and FF in func and shift, worst +5.7 ps (func SS) | met, worst +11.8 ps (func SS) | met, worst +11.8 ps (func SS) | closed |
+| hold | SS, TT and FF in func and shift, 8 ps uncertainty | met, worst +3.2 ps (func and shift FF) | met, worst +3.2 ps (func and shift FF) | met, worst +3.2 ps (func and shift FF) | closed |
+| clock skew at port registers | within 50 ps of the mean arrival (ASAP7) | core_clk 28.6 ps at SS (818 registers), axi_clk 8.5 ps (357) | core_clk 27.5 ps (819), axi_clk 9.6 ps (365) | core_clk 27.5 ps (819), axi_clk 9.7 ps (365) | closed |
+| clock-pin slew | 60 ps at TT | 34.7 ps worst of 6,981 clock pins | 34.7 ps worst of 6,998 | 34.7 ps worst of 6,998 | closed |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes in both modes, worst slew 307 ps of 320 at SS | the same | the same | closed |
 | port budgets | sym_in 400 ps, prec_out 500 ps, chan_in 550 ps, s_axi 900 ps, rtn 450 ps | in the constraints, sdc and constrained checks pass | the same | the same | closed |
 | throughput | at least 500 beam-symbols per kcycle | 500 | 500, also with a mask set | 500 | closed |
-| latency | at most 84 cycles | 64 worst vector | 64 worst vector | 64 worst vector | closed |
+| latency | at most 84 cycles | 64 worst vector; 60 for the first complete vector behind 2 to 56 incomplete ones after a core reset | 64 worst vector | 64 worst vector | closed |
 | return link | exactly 2 cycles | 2 (min and max) | 2 (min and max) | 2 (min and max) | closed |
-| size | about 50,000 cells (estimate) | 51,396 synthesized, 58,699 in the final layout with 944 spare cells | 52,186 synthesized (patched copy), 59,423 in the layout | 52,154 synthesized (copy with both patches), 59,423 in the layout | closed |
-| outline | fixed at RTL freeze, 3:2, 46% starting utilization, die area at most 27,491 um2 | die 202.014 by 136.080 um (27,490 um2), core 26,048 um2, 51.4% | the same die, 51.6% | the same die, 51.6% | closed |
+| size | about 50,000 cells (estimate) | 53,429 synthesized, 61,705 in the final layout with 944 spare cells | 54,110 synthesized (patched copy), 62,438 in the layout | 53,886 synthesized (copy with both patches), 62,438 in the layout | closed |
+| outline | fixed at RTL freeze, 3:2, 46% starting utilization, die area at most 27,491 um2 | die 202.014 by 136.080 um (27,490 um2), core 26,048 um2; the synthesized netlist fills 46.7% of the core (45.9% at RTL freeze), the final layout 52.5% (cells, taps and macros) | the same die, 52.8% | the same die, 52.8% | closed |
 | layers | signals M1 to M7, M8 and M9 supply only | routing check passes, no signal above M7 | the same | the same | closed |
 | DRC, LVS | no error beyond a stock block's | 0 router violations, drc and lvs pass | the same | the same | closed |
-| Vt mix | SLVT at most 25% of cells | 1.3% | 1.4% | 1.4% | closed |
-| static IR drop | at most 3% per rail | 1.51% VDD, 1.72% VSS at 162.6 mW | 1.51% VDD, 1.72% VSS at 162.6 mW | 1.51% VDD, 1.72% VSS at 162.6 mW | closed |
-| bus plan | every long bus on its planned layers | return link 87% on M5/M7, coefficient writes 77% on M4 to M6, `make bus-plan` passes | `make mute-bus-plan` passes | `make satseen-bus-plan` passes | passed under a rule that held four buses to every signal layer; open at the head (Status) |
-| testbench | lines and branches at least 90%, mutants at least 85% (all) and 70% (control) | 12 runs pass, lines and branches 100%, mutants 27 of 30 (90%) and 20 of 20 (100%) | 12 runs with the mute run, the same coverage and mutants; 9 mute faults caught | 12 runs with the satseen cases, the same coverage and mutants | closed |
-| late changes | spare cells for metal-only ECOs (plan: about 1.5%) | 944 in 47 islands (1.54%), on the scan chains | beam mute: 834 cells added, 110 start cells removed, 540 start nets routed again (at most 1,200) | metal-only: 0 cells added, removed, moved or resized, 16 nets routed again (at most 32) | closed |
-| repeatable build | two clean builds give the same netlist, layout and views | every stage equal in both builds (runs/release.rst) | every stage equal | every stage and view equal | closed |
+| Vt mix | SLVT at most 25% of cells | 2.0% | 2.1% | 2.1% | closed |
+| static IR drop | at most 3% per rail | 1.51% VDD, 1.70% VSS at 162.9 mW | 1.51% VDD, 1.70% VSS at 163.0 mW | 1.51% VDD, 1.70% VSS at 163.0 mW | closed |
+| bus plan | every long bus on its planned layers | 14 of 24 long buses on their layers, the return link 87% of 47.2 mm on M5/M7; 10 below their share (signoff/pending) | the same 10 below | the same 10 below | open |
+| testbench | lines and branches at least 90%, mutants at least 85% (all) and 70% (control) | bench check passes, lines and branches 100%, mutants 27 of 30 (90%) and 20 of 20 (100%), 1 fault caught | the same coverage and mutants, 10 of 10 faults caught | the same coverage and mutants, 9 of 9 faults caught | closed |
+| late changes | spare cells for metal-only ECOs (plan: about 1.5%) | 944 in 47 islands, on the scan chains | beam mute: 849 cells added, 116 start cells removed, 1,123 start nets routed again (at most 1,580 and 1,200) | metal-only: 0 cells added, removed, moved or resized, 18 nets routed again (at most 32) | closed |
+| equivalence | final netlist equal to the synthesized copy and to the RTL | equiv and rtl pass | the same | the same | closed |
+| repeatable build | two clean builds give the same netlist, layout and views | every stage and view equal in the sign-off build and a second clean build of efba6d4 (runs/release.rst) | the same | the same | closed |
 | hand-off | routed block, bus plan, pin-order file, timing at every corner | runs/timing.rst | runs/timing_mute.rst | views/ from this level and `make handoff`, runs/timing_satseen.rst | closed |
+| record | sign-off figures recorded | rows of the sign-off build in runs/signoff.csv | the same | the same | closed |
 
 ## Open and known weaknesses
 
-- The beam mute ECO on the recovery base routes again 1,123 start nets by
+- The beam mute ECO routes again 1,123 start nets by
   signoff's count, close to its goal of 1,200: 645 of them only because
   their M2 wires cross a new cell, which the incremental router cannot
   clear otherwise. Clock nets are left out of that rule, and no marker
@@ -220,13 +143,15 @@ models (their timing and power) is an estimate.
   reuse. The added mostly-one and mostly-zero patterns reach full and empty
   counters, but a rarer difference could still pass it. Sign-off's equiv and
   rtl checks, which prove the final netlist, are what caught the last one.
-- prec_slice_satseen at the head was signed off in a development build only.
-  The clean build of a9dc6f1 built it with the earlier patch, on which
-  equiv and rtl failed there too.
 - The beam mute's route stage swaps the gates of func setup paths within
-  10 ps at SS to SLVT in place, 49 gates in the clean build, start
+  10 ps at SS to SLVT in place, 49 gates in the sign-off build, start
   cells among them. The [frozen] table allows a start cell another flavour
   of its master, as it did for repair in release 1.1.
+- `signoff run --release` fails the faults check at every level (Status):
+  the bus plan's own faults cannot be judged while the bus plan fails, the
+  metal-only level's mended route fault (5a3cda9) has had no `--release`
+  run, and flow/eco.tcl's hold repair stops with RSZ-3017 on the weakened
+  driver of prec_slice's ECO fault instead of printing its verdict.
 - The bus plan is open. Ten long buses, most of them inside the lanes and
   the engine, run a third or more of their length on M2 and M3, below their
   planned share on M4 to M7. OpenROAD here sets routing layers for all
@@ -249,11 +174,6 @@ models (their timing and power) is an estimate.
   core from 45.9% to 46.7%. The outline does not grow, so the floorplan check
   now holds the core to the RTL-freeze netlist that sized it and prints the
   present share beside it.
-- A flow stage that fails after it has written its database (the ECO route
-  stages judge the routed database after saving it) left that database in
-  place in release 1.2's flow, so a second `make` took it as up to date. The
-  commit after the release's records makes every failed recipe delete its
-  target (`.DELETE_ON_ERROR`); no result of a passing build changes.
 - The beam mute level's bench runs the return-link scenario inside the resets
   run (`+test=resets,rtn`) to fit sign-off's twelve runs, so its random
   stimulus differs from the frozen bench's rtn run.
@@ -270,19 +190,16 @@ models (their timing and power) is an estimate.
   so a fall close to an edge is not tested.
 - `make signoff` runs at most two sign-off runs side by side at -j 7, since
   three ran out of memory on this 47 GB machine.
-- CI took 1644 s on the release's records, above the 20 minutes aimed at,
-  most of it in compiling the three levels' benches. Since f163cca the
-  benches build in under a minute each; local runs of .ci/run on clean
-  clones with an empty HOME, beside sign-off runs, passed in 624 s
-  (12d1f26), 722 s (94eaa69), 824 s (e548ed0, with the early sign-off
-  of both ECO levels) and 492 s (f55ccc3).
-- Hold slack inside the block is 3.9 to 4.3 ps at FF in release 1.2 and
-  3.2 ps at every level of the head. It has been timed only
+- CI aims at 20 minutes. Local runs of .ci/run on clean clones with an
+  empty HOME, beside sign-off runs, passed in 824 s (e548ed0, the first with
+  the early sign-off of both ECO levels) and 492 s (f55ccc3).
+- Hold slack inside the block is 3.2 ps at FF at every level. It has been
+  timed only
   with the block alone, never flat inside a top. The sign-off tool's notes
   (`signoff help closing`, asap7 at 20,000 cells and more) found hold inside
   another block 4 to 6 ps worse in flat timing of its top than alone, and
   advise leaving that margin in the block; this block's margin is at the low
-  end of it, so a top may see hold misses of up to about 2 ps inside it.
+  end of it, so a top may see hold misses of up to about 3 ps inside it.
   Raising it changes the base layout and is left to a later release.
 - The macros are abstract models (fakeram, fakeregfile) with only a typical
   timing view, so their power, the drop and slack through them are estimates.
