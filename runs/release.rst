@@ -121,7 +121,13 @@ check passed 13 of 15 at prec_slice_mute, 11 of 14 at prec_slice_satseen and
   no violation. 5a3cda9 gives that level's fault HB1xp67; on a copy of this
   build the faulted route stage then ended ``eco_satseen_route: FAIL, 0 DRC
   markers and 8 timing or electrical violations``, 69 slew or capacitance
-  violations in each mode and corner.
+  violations in each mode and corner. A clone of ba4c6da whose build folder
+  was this build's then ran ``signoff run
+  signoff/prec_slice_satseen.toml --release -j 12``: faults 12 of 14, the
+  route fault caught and the two bus-plan faults stopping as above, and
+  ``SIGNOFF FAIL prec_slice_satseen (not signed off): 30 passed; failed:
+  faults; not applicable: lock, antenna, levels`` (no lock folder beside
+  that clone). That is not a clean build of ba4c6da.
 - eco_shift_weak_driver: ``the command exited with 1 and did not print
   '7_eco: FAIL'``. The same swap on 7_1_eco.odb left 68 slew or capacitance
   violations before the shift pass, whose hold repair then stopped with

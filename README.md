@@ -59,8 +59,10 @@ release plants failed in three ways:
   67 within 28 um) stayed within the slew limit, so the route stage passed
   (11 of 14). Since 5a3cda9 that level's fault takes HB1xp67, and the route
   stage then failed as it must, with 69 slew or capacitance violations in
-  each mode and corner, in a run by hand on a copy of this build. No
-  `--release` run has been made since.
+  each mode and corner, in a run by hand on a copy of this build. A
+  `--release` run of this level from a clone of ba4c6da on this build's
+  files then caught it (faults 12 of 14, the two bus-plan faults stopping
+  as before); it is not a clean build of that commit.
 - At prec_slice (3 of 5), the same weakened driver made the ECO stage's
   shift pass stop with an error in its hold repair (`RSZ-3017
   insertBufferBeforeLoad: Failed to insert buffer before load for load pin
@@ -149,8 +151,8 @@ models (their timing and power) is an estimate.
   of its master, as it did for repair in release 1.1.
 - `signoff run --release` fails the faults check at every level (Status):
   the bus plan's own faults cannot be judged while the bus plan fails, the
-  metal-only level's mended route fault (5a3cda9) has had no `--release`
-  run, and flow/eco.tcl's hold repair stops with RSZ-3017 on the weakened
+  metal-only level's mended route fault (5a3cda9) has been judged only on
+  the files of the build of efba6d4, and flow/eco.tcl's hold repair stops with RSZ-3017 on the weakened
   driver of prec_slice's ECO fault instead of printing its verdict.
 - The bus plan is open. Ten long buses, most of them inside the lanes and
   the engine, run a third or more of their length on M2 and M3, below their
@@ -191,8 +193,9 @@ models (their timing and power) is an estimate.
 - `make signoff` runs at most two sign-off runs side by side at -j 7, since
   three ran out of memory on this 47 GB machine.
 - CI aims at 20 minutes. Local runs of .ci/run on clean clones with an
-  empty HOME, beside sign-off runs, passed in 824 s (e548ed0, the first with
-  the early sign-off of both ECO levels) and 492 s (f55ccc3).
+  empty HOME passed in 824 s (e548ed0, the first with the early sign-off of
+  both ECO levels) and 492 s (f55ccc3), each beside sign-off runs, and in
+  479 s (ba4c6da) alone.
 - Hold slack inside the block is 3.2 ps at FF at every level. It has been
   timed only
   with the block alone, never flat inside a top. The sign-off tool's notes
